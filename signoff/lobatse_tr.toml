@@ -1,0 +1,43 @@
+include = "signoff/lobatse_tr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/lobatse_tr/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/lobatse_tr/base/6_final.odb"
+gds = "build/flow/results/asap7/lobatse_tr/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lobatse_tr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lobatse_tr.shift.sdc"]
+
+# Macros: kit LEF, GDS stub and typical Liberty, with our own models of the LEF's pins
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
+
+[power]
+mode = "func"
