@@ -230,9 +230,10 @@ edge t and ``D`` is ``decision_delay`` as seen at edge ``t + 1``. That is
 the word that holds the ``ret`` word captured ``D`` cycles before the
 decision. ``D`` is 2 to 110, so a read never meets the write address.
 
-Hold. A word read at edge ``t + 1`` counts as valid only if at least
-``D + 2`` history words have been written since the later of the release of
-the main reset and the last edge at which ``D`` changed. Otherwise both
+Hold. Let X be the later of the first edge out of a main reset and the
+first edge that sees a new value of ``D``. A word read at edge ``r = t + 1``
+counts as valid only if ``r - X >= D + 2``, that is, if at least ``D + 2``
+words were written at edges X to r - 1. Otherwise both
 errors from it are invalid. The macros are never reset, and this keeps stale
 words out of the loop.
 
@@ -294,8 +295,10 @@ reset clears it.
 
 Lock. A counter counts consecutive valid errors with ``|e| <
 lock_threshold`` up to 256, and clears on a valid error at or above it, on a
-main reset and while the loop is disabled. The lock status bit is high while
-the counter is 256.
+main reset and at every edge where the loop is seen disabled. It updates
+with the integrator at edge ``t + 9``, with ``loop_enable`` and
+``lock_threshold`` as seen there. The lock status bit is high while the
+counter is 256.
 
 Registers and crossing
 ----------------------
@@ -342,8 +345,8 @@ with base ``B <= s < B + 4 + slip``. That word leaves ``out_data`` at edge
 ``t_o``. The window rules give ``t_o - t_a <= 11`` at every fill that
 ``in_ready`` allows, and the testbench asserts it. Sample 0 after a main
 reset is a tap only and is not consumed. The bound does not apply to samples
-accepted before the window starts (priming) or that wait through an
-underflow, because no word leaves while the window primes.
+accepted at or before the edge at which the window starts (priming) or that
+wait through an underflow, because no word leaves while the window primes.
 
 Decision path. A decision captured at edge ``t`` reaches ``EPS`` at ``t +
 10`` and the phase register by ``t + 11``, within 14. At the ports, with the

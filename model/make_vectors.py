@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+"""Writes the testbench vector files tests/cases/NAME.vec from the reference model."""
+
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+
+# Keep the checkout free of bytecode, since CI runs this from a clean tree.
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lobatse_model import Bench, SignalSource  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+COMMAND = "python3 model/make_vectors.py"
+
+# Register offsets
+CONTROL = 0x004
+KP = 0x008
+KI = 0x00C
+BLEND = 0x010
+RATE_SELECT = 0x014
+DECISION_DELAY = 0x018
+LOCK_THRESHOLD = 0x01C
+FREQ_OFFSET = 0x020
+STATUS = 0x024
+SKIP_COUNT = 0x028
+STUFF_COUNT = 0x02C
+UNDERFLOW_COUNT = 0x030
+
+
+def weight(index):
+    return 0x040 + 4 * index
+
+
+# Loop settings from the loop analysis
+LOOP_KP = 8000
+LOOP_KI = 8
+LOOP_BLEND = 1024
+LOOP_WEIGHT = 0x8001
+LOOP_LOCK = 0x800
+
+ENABLE = 1
+EPS_MAX = 2**29 - 1
+PRESET = -EPS_MAX
+
+
+def write(address, value, strobe=0xF):
+    return ("write", address, value & 0xFFFFFFFF, strobe)
+
+
+def read(address):
+    return ("read", address)
+
+
+def until(line):
+    return ("until", line)
+
+
+def read_all():
+    registers = [0x000, CONTROL, KP, KI, BLEND, RATE_SELECT, DECISION_DELAY, LOCK_THRESHOLD,
+                 FREQ_OFFSET, STATUS, SKIP_COUNT, STUFF_COUNT, UNDERFLOW_COUNT]
+    return [read(address) for address in registers]
+
+
+def read_counters():
+    return [read(STATUS), read(SKIP_COUNT), read(STUFF_COUNT), read(UNDERFLOW_COUNT), read(FREQ_OFFSET)]
+
+
+def loop_setup(delay=32):
+    return [write(KP, LOOP_KP), write(KI, LOOP_KI), write(BLEND, LOOP_BLEND),
+            write(weight(0), LOOP_WEIGHT), write(DECISION_DELAY, delay),
+            write(LOCK_THRESHOLD, LOOP_LOCK), write(CONTROL, ENABLE)]
+
+
+def new_bench(seed, cycles, offset=0.1, ppm=0.0, **options):
+    source = SignalSource(seed, offset=-0.5 + offset, rate_ppm=ppm)
+    bench = Bench(source, words=cycles + 64, **options)
+    bench.main_reset = [(0, 6)]
+    bench.axi_reset = [(0, 9)]
+    return bench
+
+
+def set_delay(bench, line, delay):
+    def action(target):
+        target.carrier.delay = delay
+    bench.at(line, action)
+
+
+# Runs
+
+def run_workload():
+    cycles = 4000
+    bench = new_bench(101, cycles, offset=0.15, ppm=60.0)
+    bench.axi.add(*loop_setup(), read(STATUS))
+    for line in range(100, cycles - 100, 40):
+        bench.axi.add(until(line), read(STATUS))
+        if line % 400 == 0:
+            bench.axi.add(*read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_slips():
+    cycles = 2600
+    bench = new_bench(102, cycles)
+    bench.axi.add(write(CONTROL, ENABLE))
+    schedule = [
+        (280, 2**27), (300, EPS_MAX), (308, -EPS_MAX), (326, EPS_MAX), (336, 0),
+        (400, -(2**27)), (440, 0),
+        (500, 2**28), (520, -(2**28)), (540, 0),
+        (700, 2**27), (756, -(2**27)), (812, 0),
+        (1000, EPS_MAX), (1008, -EPS_MAX), (1020, 0),
+        (1100, -(2**27)), (1140, 0),
+    ]
+    for line, value in schedule:
+        bench.axi.add(until(line), write(FREQ_OFFSET, value))
+        if value == 0:
+            bench.axi.add(*read_counters())
+    bench.axi.add(until(1500), write(FREQ_OFFSET, 2**24), until(1700), write(FREQ_OFFSET, -(2**24)))
+    bench.axi.add(until(1900), write(FREQ_OFFSET, 0))
+    bench.axi.add(*read_counters(), *read_all())
+    bench.run(cycles)
+    return bench
+
+
+def run_underflow():
+    cycles = 2400
+    bench = new_bench(103, cycles)
+    bench.axi.add(write(CONTROL, ENABLE), until(300), write(FREQ_OFFSET, EPS_MAX))
+    for line in range(340, 700, 60):
+        bench.axi.add(until(line), *read_counters())
+    bench.axi.add(write(STATUS, 2), read(STATUS), write(STATUS, 2, 0x2), read(STATUS))
+    bench.axi.add(until(800), write(FREQ_OFFSET, 0), until(900), *read_counters())
+    bench.axi.add(write(STATUS, 0x2), read(STATUS), *read_counters())
+    bench.axi.add(until(1200), write(FREQ_OFFSET, 2**28), until(1400), *read_counters())
+    bench.axi.add(until(1420), write(FREQ_OFFSET, 0), until(1500), write(STATUS, 0xFFFFFFFF))
+    bench.axi.add(*read_counters())
+    for line in range(1600, 2200, 8):
+        bench.axi.add(until(line), write(STATUS, 2))
+        if line == 1704:
+            bench.axi.add(write(FREQ_OFFSET, EPS_MAX))
+        if line == 1904:
+            bench.axi.add(write(FREQ_OFFSET, 0))
+    bench.axi.add(until(2320), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_backpressure():
+    cycles = 3000
+    gaps = {line for line in range(1800, 2400) if line % 41 == 0}
+    bench = new_bench(104, cycles, upstream_gap=lambda line: line in gaps)
+    bench.axi.add(write(CONTROL, ENABLE), until(300), write(FREQ_OFFSET, -(2**29)))
+    bench.axi.add(until(700), write(FREQ_OFFSET, PRESET), until(1100), *read_counters())
+    bench.axi.add(until(1200), write(FREQ_OFFSET, -(2**29)), until(1800), write(FREQ_OFFSET, PRESET))
+    bench.axi.add(until(2400), write(FREQ_OFFSET, 0), until(2500), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_gaps():
+    cycles = 3600
+    ret_gaps = {line for line in range(600, 3400) if line % 97 in (3,) or 1500 <= line < 1504}
+    dec_gaps = {line for line in range(600, 3400) if line % 61 in (7, 8) or 2000 <= line < 2011}
+    bench = new_bench(105, cycles, offset=0.1, ret_gap=lambda line: line in ret_gaps,
+                      dec_gap=lambda line: line in dec_gaps)
+    bench.axi.add(write(weight(3), 0x7FFF), write(weight(5), 0xC000), *loop_setup())
+    bench.axi.add(until(900), write(weight(0), 0), read(weight(0)), until(1200), write(weight(0), LOOP_WEIGHT))
+    bench.axi.add(until(1300), write(RATE_SELECT, 3), until(1400), write(RATE_SELECT, 5))
+    bench.axi.add(until(1500), write(KP, 2000), write(KI, 1), until(1700), write(BLEND, 16384))
+    bench.axi.add(until(1900), write(BLEND, 0), write(KP, 16000), until(2100), write(RATE_SELECT, 0))
+    bench.axi.add(write(KP, LOOP_KP), write(KI, LOOP_KI), write(BLEND, LOOP_BLEND))
+    bench.axi.add(until(2400), write(CONTROL, ENABLE | 2), until(2800), write(CONTROL, ENABLE))
+    bench.axi.add(until(3000), write(KI, 0xFFFC), until(3200), write(KI, LOOP_KI))
+    bench.axi.add(until(3300), *read_counters(), *read_all())
+    bench.run(cycles)
+    return bench
+
+
+def run_main_reset():
+    cycles = 3000
+    bench = new_bench(106, cycles, offset=0.1)
+    bench.axi.add(*loop_setup(delay=100))
+    set_delay(bench, 0, 100)
+    bench.main_reset = [(0, 6), (1400, 1441)]
+    bench.axi.add(until(1200), *read_counters())
+    bench.axi.add(until(1403), *read_counters(), write(FREQ_OFFSET, 12345), write(STATUS, 2))
+    bench.axi.add(read(FREQ_OFFSET), read(CONTROL), read(DECISION_DELAY))
+    bench.axi.add(until(1600), *read_counters(), until(2600), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_axi_reset():
+    cycles = 2400
+    bench = new_bench(107, cycles, offset=0.1)
+    bench.axi.add(*loop_setup(), write(RATE_SELECT, 2), write(weight(2), LOOP_WEIGHT))
+    bench.axi.add(write(weight(9), 0x1234), until(1000), *read_counters())
+    bench.axi_reset = [(0, 9), (1201, 1213)]
+    bench.axi.add(until(1209), *read_all(), read(weight(2)), read(weight(9)))
+    bench.axi.add(until(1500), *loop_setup(), until(1900), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_registers():
+    cycles = 2400
+    bench = new_bench(108, cycles, offset=0.05)
+    bench.axi.add(*read_all())
+    bench.axi.add(*loop_setup())
+    for index in range(16):
+        bench.axi.add(write(weight(index), 0x4000 + 0x111 * index))
+    for index in range(16):
+        bench.axi.add(read(weight(index)))
+    bench.axi.add(("both", KP, 0x1F40, 0xF, KP), read(KP))
+    bench.axi.add(("both", BLEND, 0x3000, 0xF, BLEND), read(BLEND))
+    bench.axi.add(write(KP, 0xABCD1234, 0x1), read(KP), write(KP, 0xABCD5678, 0x2), read(KP))
+    bench.axi.add(write(KP, 0xFFFF0000, 0xC), read(KP), write(KP, LOOP_KP))
+    bench.axi.add(write(LOCK_THRESHOLD, 0x00FF00FF, 0x2), read(LOCK_THRESHOLD))
+    bench.axi.add(write(weight(7), 0x00008000, 0x2), read(weight(7)))
+    bench.axi.add(write(CONTROL, 0xFFFFFFFC, 0xF), read(CONTROL), write(CONTROL, 3), read(CONTROL))
+    bench.axi.add(write(CONTROL, ENABLE))
+    for address, restore in ((KP, LOOP_KP), (KI, LOOP_KI), (LOCK_THRESHOLD, LOOP_LOCK), (weight(15), 0x4FFF)):
+        bench.axi.add(write(address, 0xFFFFFFFF), read(address), write(address, 0), read(address))
+        bench.axi.add(write(address, restore))
+    bench.axi.add(("split", KI, 0x00000002, 0xF, 3), read(KI), ("split", KI, LOOP_KI, 0xF, -2), read(KI))
+    for value in (0, 1, 111, 127, 2, 110, 0x155):
+        bench.axi.add(write(DECISION_DELAY, value), read(DECISION_DELAY))
+    for value in (16384, 16385, 0x7FFF, 0x8000, 0xFFFF, 0x4000, 0x3FFF, 0):
+        bench.axi.add(write(BLEND, value), read(BLEND))
+    bench.axi.add(write(BLEND, 0x12345678, 0x1), read(BLEND), write(BLEND, LOOP_BLEND))
+    bench.axi.add(write(RATE_SELECT, 0xFF), read(RATE_SELECT), write(RATE_SELECT, 0))
+    bench.axi.add(write(DECISION_DELAY, 32), write(KI, 0xFFFF), write(KI, LOOP_KI))
+    for address in (0x034, 0x038, 0x03C, 0x080, 0x100, 0x800, 0xFFC):
+        bench.axi.add(write(address, 0xFFFFFFFF), read(address))
+    bench.axi.add(write(0x000, 0), read(0x000), write(SKIP_COUNT, 0xFFFF), read(SKIP_COUNT))
+    bench.axi.add(read(0x009), read(0x00B), read(0x01E), read(0x041), write(0x00B, 0x00001F41), read(KP))
+    bench.axi.add(until(1200))
+    for value in (0x00100000, 0xFFF00000, 0x00000000, 0x00012345):
+        bench.axi.add(write(FREQ_OFFSET, value), read(FREQ_OFFSET), read(FREQ_OFFSET))
+    bench.axi.add(write(FREQ_OFFSET, 0xFF0B0000, 0x4), read(FREQ_OFFSET))
+    bench.axi.add(("both", FREQ_OFFSET, 0, 0xF, FREQ_OFFSET), read(FREQ_OFFSET))
+    bench.axi.add(write(STATUS, 2, 0x0), read(STATUS), write(STATUS, 0xFFFFFFFD), read(STATUS))
+    bench.axi.add(("wait", 3))
+    bench.axi.add(write(KI, 5), write(KI, 6), read(KI), read(KI), write(KP, 7000), read(KP))
+    bench.axi.add(("both", KI, LOOP_KI, 0xF, KP), ("wait", 0))
+    bench.axi.add(until(2000), *read_counters(), *read_all())
+    bench.run(cycles)
+    return bench
+
+
+def run_delay():
+    cycles = 3600
+    bench = new_bench(109, cycles, offset=0.1)
+    bench.axi.add(*loop_setup())
+    changes = [(700, 50), (1200, 2), (1800, 110), (2600, 31), (3000, 33)]
+    for line, delay in changes:
+        bench.axi.add(until(line), write(DECISION_DELAY, delay), read(DECISION_DELAY))
+        set_delay(bench, line + 2, delay)
+    bench.axi.add(until(3400), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+def run_decision():
+    cycles = 1500
+    first_decision = 500
+    bench = new_bench(110, cycles, offset=0.2, dec_gap=lambda line: line < first_decision)
+    bench.axi.add(write(weight(0), 0), write(KP, 0x7FFF), write(KI, 0), write(BLEND, 16384))
+    bench.axi.add(write(CONTROL, ENABLE), until(first_decision + 40), write(weight(0), LOOP_WEIGHT))
+    bench.axi.add(write(KP, LOOP_KP), write(KI, LOOP_KI), write(BLEND, LOOP_BLEND))
+    bench.axi.add(until(1300), *read_counters())
+    bench.run(cycles)
+    return bench
+
+
+RUNS = {
+    "workload": run_workload,
+    "slips": run_slips,
+    "underflow": run_underflow,
+    "backpressure": run_backpressure,
+    "gaps": run_gaps,
+    "main_reset": run_main_reset,
+    "axi_reset": run_axi_reset,
+    "registers": run_registers,
+    "delay": run_delay,
+    "decision": run_decision,
+}
+
+
+def write_case(name, folder):
+    bench = RUNS[name]()
+    if bench.axi.busy():
+        raise RuntimeError("run %s ended with register operations left" % name)
+    path = os.path.join(folder, name + ".vec")
+    with open(path, "w") as handle:
+        handle.write("# Generated by the reference model with '%s', run %s; do not edit\n" % (COMMAND, name))
+        for line in bench.lines:
+            handle.write(line + "\n")
+    return bench
+
+
+def generate(folder, names):
+    os.makedirs(folder, exist_ok=True)
+    for name in names:
+        write_case(name, folder)
+
+
+def check(names):
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder, names)
+        failures = 0
+        for name in names:
+            expected = os.path.join(CASES, name + ".vec")
+            fresh = os.path.join(folder, name + ".vec")
+            if not os.path.exists(expected):
+                print("MISSING %s" % expected)
+                failures += 1
+            elif not filecmp.cmp(expected, fresh, shallow=False):
+                print("DIFFERS %s" % expected)
+                failures += 1
+            else:
+                print("same    %s" % expected)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    names = arguments.runs
+    for name in names:
+        if name not in RUNS:
+            parser.error("unknown run %s" % name)
+    if arguments.check:
+        sys.exit(1 if check(names) else 0)
+    generate(arguments.out, names)
+
+
+if __name__ == "__main__":
+    main()
