@@ -199,7 +199,8 @@ module lobatse_tr_tb;
     end
   endtask
 
-  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
+                                              input logic [3:0] strobe);
     logic [31:0] merged;
     for (int i = 0; i < 4; i++) begin
       merged[8*i +: 8] = strobe[i] ? new_value[8*i +: 8] : old_value[8*i +: 8];
@@ -369,7 +370,7 @@ module lobatse_tr_tb;
     return stored_valid && decisions_valid;
   endfunction
 
-  // Band-edge register after edge e: the word that entered out_data at e - 7
+  // Band-edge register after edge e: the word that entered out_data at e - 7, weight seen at e - 1
   function automatic bit band_edge_valid_after(input int e);
     if (e < 9) begin
       return 1'b0;
@@ -379,7 +380,7 @@ module lobatse_tr_tb;
         return 1'b0;
       end
     end
-    return out_valid_line[e - 6] && out_valid_line[e - 7] && (config_line[e - 6].weight_selected != 16'd0);
+    return out_valid_line[e - 6] && out_valid_line[e - 7] && (config_line[e - 1].weight_selected != 16'd0);
   endfunction
 
   function automatic bit error_valid(input int t);
@@ -403,35 +404,35 @@ module lobatse_tr_tb;
   bit           have_line;
   bit           seen_vector;
 
-  logic         v_rst_n;
-  logic         v_aresetn;
-  logic         v_in_valid;
-  logic [127:0] v_in_data;
-  logic         v_ret_valid;
-  logic [79:0]  v_ret_data;
-  logic         v_dec_valid;
-  logic [23:0]  v_dec_data;
-  logic         v_awvalid;
-  logic [11:0]  v_awaddr;
-  logic         v_wvalid;
-  logic [31:0]  v_wdata;
-  logic [3:0]   v_wstrb;
-  logic         v_bready;
-  logic         v_arvalid;
-  logic [11:0]  v_araddr;
-  logic         v_rready;
-  logic         x_in_ready;
-  logic         x_out_valid;
-  logic [3:0]   x_out_slip;
-  logic [159:0] x_out_data;
-  logic         x_awready;
-  logic         x_wready;
-  logic         x_bvalid;
-  logic [3:0]   x_bresp;
-  logic         x_arready;
-  logic         x_rvalid;
-  logic [31:0]  x_rdata;
-  logic [3:0]   x_rresp;
+  logic         line_rst_n;
+  logic         line_aresetn;
+  logic         line_in_valid;
+  logic [127:0] line_in_data;
+  logic         line_ret_valid;
+  logic [79:0]  line_ret_data;
+  logic         line_dec_valid;
+  logic [23:0]  line_dec_data;
+  logic         line_awvalid;
+  logic [11:0]  line_awaddr;
+  logic         line_wvalid;
+  logic [31:0]  line_wdata;
+  logic [3:0]   line_wstrb;
+  logic         line_bready;
+  logic         line_arvalid;
+  logic [11:0]  line_araddr;
+  logic         line_rready;
+  logic         expected_in_ready;
+  logic         expected_out_valid;
+  logic [3:0]   expected_out_slip;
+  logic [159:0] expected_out_data;
+  logic         expected_awready;
+  logic         expected_wready;
+  logic         expected_bvalid;
+  logic [3:0]   expected_bresp;
+  logic         expected_arready;
+  logic         expected_rvalid;
+  logic [31:0]  expected_rdata;
+  logic [3:0]   expected_rresp;
 
   task automatic compare_field(input int field, input string name, input logic [159:0] expected, input logic [159:0] actual);
     if (expected !== actual) begin
@@ -466,10 +467,12 @@ module lobatse_tr_tb;
         fail($sformatf("vector file line %0d: %0d characters, expected %0d", file_line, text.len(), LINE_CHARS));
       end
       fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                       v_rst_n, v_aresetn, v_in_valid, v_in_data, v_ret_valid, v_ret_data, v_dec_valid, v_dec_data,
-                       v_awvalid, v_awaddr, v_wvalid, v_wdata, v_wstrb, v_bready, v_arvalid, v_araddr, v_rready,
-                       x_in_ready, x_out_valid, x_out_slip, x_out_data, x_awready, x_wready, x_bvalid, x_bresp,
-                       x_arready, x_rvalid, x_rdata, x_rresp);
+                       line_rst_n, line_aresetn, line_in_valid, line_in_data, line_ret_valid, line_ret_data,
+                       line_dec_valid, line_dec_data, line_awvalid, line_awaddr, line_wvalid, line_wdata,
+                       line_wstrb, line_bready, line_arvalid, line_araddr, line_rready, expected_in_ready,
+                       expected_out_valid, expected_out_slip, expected_out_data, expected_awready,
+                       expected_wready, expected_bvalid, expected_bresp, expected_arready, expected_rvalid,
+                       expected_rdata, expected_rresp);
       if (fields != 29) begin
         fail($sformatf("vector file line %0d: %0d fields, expected 29", file_line, fields));
         continue;
@@ -480,23 +483,23 @@ module lobatse_tr_tb;
   endtask
 
   task automatic drive_line();
-    rst_n = v_rst_n;
-    s_axi_aresetn = v_aresetn;
-    in_valid = v_in_valid;
-    in_data = v_in_data;
-    ret_valid = v_ret_valid;
-    ret_data = v_ret_data;
-    dec_valid = v_dec_valid;
-    dec_data = v_dec_data;
-    s_axi_awvalid = v_awvalid;
-    s_axi_awaddr = v_awaddr;
-    s_axi_wvalid = v_wvalid;
-    s_axi_wdata = v_wdata;
-    s_axi_wstrb = v_wstrb;
-    s_axi_bready = v_bready;
-    s_axi_arvalid = v_arvalid;
-    s_axi_araddr = v_araddr;
-    s_axi_rready = v_rready;
+    rst_n = line_rst_n;
+    s_axi_aresetn = line_aresetn;
+    in_valid = line_in_valid;
+    in_data = line_in_data;
+    ret_valid = line_ret_valid;
+    ret_data = line_ret_data;
+    dec_valid = line_dec_valid;
+    dec_data = line_dec_data;
+    s_axi_awvalid = line_awvalid;
+    s_axi_awaddr = line_awaddr;
+    s_axi_wvalid = line_wvalid;
+    s_axi_wdata = line_wdata;
+    s_axi_wstrb = line_wstrb;
+    s_axi_bready = line_bready;
+    s_axi_arvalid = line_arvalid;
+    s_axi_araddr = line_araddr;
+    s_axi_rready = line_rready;
     for (int i = 0; i < 8; i++) begin
       pt_in[32 * i +: 32] = $urandom;
     end
@@ -510,10 +513,10 @@ module lobatse_tr_tb;
     int t;
     n = line_number;
 
-    rst_n_line.push_back(v_rst_n);
-    aresetn_line.push_back(v_aresetn);
-    ret_valid_line.push_back(v_ret_valid);
-    dec_valid_line.push_back(v_dec_valid);
+    rst_n_line.push_back(line_rst_n);
+    aresetn_line.push_back(line_aresetn);
+    ret_valid_line.push_back(line_ret_valid);
+    dec_valid_line.push_back(line_dec_valid);
     pt_in_line.push_back(pt_in);
     config_line.push_back(model_view());
 
@@ -529,20 +532,20 @@ module lobatse_tr_tb;
 
     // Vector outputs
     if (main_settled) begin
-      compare_field(18, "in_ready", 160'(x_in_ready), 160'(in_ready));
-      compare_field(19, "out_valid", 160'(x_out_valid), 160'(out_valid));
-      compare_field(20, "out_slip", 160'(x_out_slip), 160'(out_slip));
-      compare_field(21, "out_data", x_out_data, out_data);
+      compare_field(18, "in_ready", 160'(expected_in_ready), 160'(in_ready));
+      compare_field(19, "out_valid", 160'(expected_out_valid), 160'(out_valid));
+      compare_field(20, "out_slip", 160'(expected_out_slip), 160'(out_slip));
+      compare_field(21, "out_data", expected_out_data, out_data);
     end
     if (axi_settled) begin
-      compare_field(22, "s_axi_awready", 160'(x_awready), 160'(s_axi_awready));
-      compare_field(23, "s_axi_wready", 160'(x_wready), 160'(s_axi_wready));
-      compare_field(24, "s_axi_bvalid", 160'(x_bvalid), 160'(s_axi_bvalid));
-      compare_field(25, "s_axi_bresp", 160'(x_bresp), 160'(s_axi_bresp));
-      compare_field(26, "s_axi_arready", 160'(x_arready), 160'(s_axi_arready));
-      compare_field(27, "s_axi_rvalid", 160'(x_rvalid), 160'(s_axi_rvalid));
-      compare_field(28, "s_axi_rdata", 160'(x_rdata), 160'(s_axi_rdata));
-      compare_field(29, "s_axi_rresp", 160'(x_rresp), 160'(s_axi_rresp));
+      compare_field(22, "s_axi_awready", 160'(expected_awready), 160'(s_axi_awready));
+      compare_field(23, "s_axi_wready", 160'(expected_wready), 160'(s_axi_wready));
+      compare_field(24, "s_axi_bvalid", 160'(expected_bvalid), 160'(s_axi_bvalid));
+      compare_field(25, "s_axi_bresp", 160'(expected_bresp), 160'(s_axi_bresp));
+      compare_field(26, "s_axi_arready", 160'(expected_arready), 160'(s_axi_arready));
+      compare_field(27, "s_axi_rvalid", 160'(expected_rvalid), 160'(s_axi_rvalid));
+      compare_field(28, "s_axi_rdata", 160'(expected_rdata), 160'(s_axi_rdata));
+      compare_field(29, "s_axi_rresp", 160'(expected_rresp), 160'(s_axi_rresp));
     end
 
     // Pass-through
