@@ -79,7 +79,9 @@ Run                What it covers
 ``backpressure``   sustained stuffing to the high mark and upstream gaps,
                    latency assertion active at every fill (R9)
 ``gaps``           gaps in ``ret_valid`` and ``dec_valid``, a weight written
-                   to zero, gains and blend changed while the loop runs (R2)
+                   to zero, gains and blend changed while the loop runs, then
+                   blend weights from 1 to 16383 with both errors valid, large
+                   shares held for only 12 cycles to keep the loop stable (R2)
 ``main_reset``     main reset alone mid-traffic at ``decision_delay`` = 100,
                    a transfer in the first cycle after it (R3)
 ``axi_reset``      AXI reset alone mid-traffic, a read in the first cycle

@@ -10,7 +10,7 @@ import numpy as np
 START_COUNT = 12
 TB_READ_MAX = 16
 W_MAX = 28
-BE_WIDTH = 8
+BE_WIDTH = 4
 
 ID_VALUE = 0x4C545201
 EPS_MAX = 2**29 - 1

@@ -36,8 +36,8 @@ def weight(index):
 
 
 # Loop settings from the loop analysis
-LOOP_KP = 8000
-LOOP_KI = 8
+LOOP_KP = 10000
+LOOP_KI = 10
 LOOP_BLEND = 1024
 LOOP_WEIGHT = 0x8001
 LOOP_LOCK = 0x800
@@ -161,8 +161,15 @@ def run_backpressure():
     return bench
 
 
+# Brief large shares of the Mueller-Muller error, each followed by a weight near
+# the loop setting. Weights with many low bits set exercise the low rows of the
+# blend's carry-save tree, which multiples of 1024 leave idle.
+BLEND_SWEEP = (16383, 14733, 14479, 13967, 12525, 11931, 9263, 8399, 5775, 3739, 2319, 719, 315, 207, 63, 1)
+BLEND_NEAR = (1071, 1035, 1083, 1155)
+
+
 def run_gaps():
-    cycles = 3600
+    cycles = 4700
     ret_gaps = {line for line in range(600, 3400) if line % 97 in (3,) or 1500 <= line < 1504}
     dec_gaps = {line for line in range(600, 3400) if line % 61 in (7, 8) or 2000 <= line < 2011}
     bench = new_bench(105, cycles, offset=0.1, ret_gap=lambda line: line in ret_gaps,
@@ -175,7 +182,14 @@ def run_gaps():
     bench.axi.add(write(KP, LOOP_KP), write(KI, LOOP_KI), write(BLEND, LOOP_BLEND))
     bench.axi.add(until(2400), write(CONTROL, ENABLE | 2), until(2800), write(CONTROL, ENABLE))
     bench.axi.add(until(3000), write(KI, 0xFFFC), until(3200), write(KI, LOOP_KI))
-    bench.axi.add(until(3300), *read_counters(), *read_all())
+
+    # Blend weights over the whole range, large shares only briefly
+    for index, share in enumerate(BLEND_SWEEP):
+        line = 3300 + 70 * index
+        bench.axi.add(until(line), write(BLEND, share), until(line + 12),
+                      write(BLEND, BLEND_NEAR[index % len(BLEND_NEAR)]))
+    bench.axi.add(until(3300 + 70 * len(BLEND_SWEEP)), write(BLEND, LOOP_BLEND))
+    bench.axi.add(*read_counters(), *read_all())
     bench.run(cycles)
     return bench
 

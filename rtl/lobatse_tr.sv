@@ -1,6 +1,6 @@
 // Lobatse-TR symbol-timing recovery slice, top level
 module lobatse_tr #(
-  parameter int BE_WIDTH = 8
+  parameter int BE_WIDTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
