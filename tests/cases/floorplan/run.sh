@@ -16,7 +16,7 @@ trap 'rm -rf "$work"' EXIT
 status=0
 
 # Bad database: one history macro at R90
-ODB=$placed OUT=$work/rotated.odb openroad -exit -no_init "$root/tests/floorplan/rotate_macro.tcl" >"$work/rotate.log" 2>&1
+ODB=$placed OUT=$work/rotated.odb openroad -exit -no_init "$root/tests/cases/floorplan/rotate_macro.tcl" >"$work/rotate.log" 2>&1
 ODB=$work/rotated.odb SYNTH_ODB=$synth CONFIG=$config openroad -exit -no_init "$check" >"$work/rotated.log" 2>&1
 if [ $? -ne 0 ] && grep -q "^FAIL  macro_place .*R90" "$work/rotated.log"; then
   echo "PASS: R90 macro rejected"

@@ -1,0 +1,66 @@
+# Lobatse-TR: RTL to GDS on ASAP7 with OpenROAD-flow-scripts, judged by signoff
+
+SIGNOFF_CONFIG = signoff/lobatse_tr.toml
+FLOW_RESULTS = build/flow/results/asap7/lobatse_tr/base
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PYTHON ?= python3
+
+# Without a target, make runs the checks that need no layout
+.DEFAULT_GOAL := bench
+
+include flow/flow.mk
+
+.PHONY: ci bench-ci bench mutants coverage vectors vectors-check four-state place-ci early check-floorplan \
+        check-floorplan-bad stage-balance signoff clean
+
+# CI: sources, bench and mutants, then the flow through global placement
+ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+vectors-check:
+	$(PYTHON) model/make_vectors.py --check
+
+four-state:
+	mkdir -p build/four_state
+	iverilog -g2012 -o build/four_state/sim -s four_state_tb tb/four_state_tb.sv rtl/*.sv models/*.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	vvp -n build/four_state/sim | tee build/four_state/sim.log
+	grep -q "FOUR STATE PASS" build/four_state/sim.log
+
+place-ci: synth floorplan global-place
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB)
+
+check-floorplan:
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# The floorplan check must reject a rotated macro and a wrong top layer
+check-floorplan-bad:
+	sh tests/cases/floorplan/run.sh
+
+stage-balance:
+	ODB=$(PLACED_ODB) SDC=constraints/lobatse_tr.func.sdc OUT=build/stage_report.txt \
+	  openroad -exit -no_init -threads 4 scripts/report_stages.tcl
+	$(PYTHON) scripts/check_stage_balance.py build/stage_report.txt
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff build/four_state
