@@ -1,6 +1,7 @@
 # Lobatse-TR: RTL to GDS on ASAP7 with OpenROAD-flow-scripts, judged by signoff
 
 SIGNOFF_CONFIG = signoff/lobatse_tr.toml
+SIGNOFF_JOBS ?= 8
 FLOW_RESULTS = build/flow/results/asap7/lobatse_tr/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -18,16 +19,16 @@ include flow/flow.mk
 ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 vectors:
 	$(PYTHON) model/make_vectors.py
@@ -45,7 +46,7 @@ four-state:
 place-ci: synth floorplan global-place
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB)
 
 check-floorplan:
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -60,7 +61,7 @@ stage-balance:
 	$(PYTHON) scripts/check_stage_balance.py build/stage_report.txt
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf build/flow build/signoff build/four_state
