@@ -5,8 +5,10 @@ Before design work started, the plan was worked through with concrete cases
 (area and pins against the floorplan, budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards), and each fault was
 kept only with a case that shows it. The plan and the specification now carry
-every fix below. Cases R14 to R17 come from a second reading of the plan after
-those fixes. The runs are those of the verification plan.
+every fix below, and a row says so where a fix is not yet shown to work. Cases R14 to R17 come from a second reading of the plan after
+those fixes. Cases R18 to R20 are architecture changes made since, and each
+was given the same treatment. The runs are those of the verification plan, and
+the placement trial is the record of the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +26,11 @@ those fixes. The runs are those of the verification plan.
        the window underflows, which breaks the fixed output rate.
      - serious
      - The chip steers its main clock from the frequency-offset readback, so
-       slips come in short runs both ways. The window keeps one word of
-       reserve for skip runs. The specification states the reserve, the runs
-       it covers and the underflow behavior beyond it.
-     - runs ``slips`` and ``underflow``
+       slips come in short runs both ways. The window starts with at least
+       one word of reserve and holds 8 samples in steady flow. The
+       specification states the reserve, the runs it covers and the
+       underflow behavior beyond it.
+     - runs ``slips`` and ``underflow``, the model's ``window`` command
    * - R2
      - Gating whole units freezes data in flight. With ``dec_valid`` high in
        cycle 100 and low in 101 to 110, the MM sum waits until 112, the
@@ -38,7 +41,8 @@ those fixes. The runs are those of the verification plan.
      - Each stage's gate opens for the valid of the data it loads. Errors
        carry a valid bit, the blend adds zero for an invalid term, and the
        band-edge error is zero while its weight is zero.
-     - run ``gaps``, 14-cycle assertion in run ``decision``
+     - run ``gaps``, decision-path bound (14 + 3 edges at the ports) in run
+       ``decision``
    * - R3
      - The history cannot tell stale words from fresh ones. Writes gated by
        ``ret_valid`` only store a valid bit of 1, and no reset clears a
@@ -73,8 +77,8 @@ those fixes. The runs are those of the verification plan.
        which leaves about 670 ps per stage, not 740 ps.
      - serious
      - The plan derives the stage budget from the library at SS.
-     - placed timing of the first netlist at SS with scan flops, clock
-       gates, derates and uncertainty
+     - placement trial at SS with scan flops, derates and uncertainty, which
+       still fails setup by 261.6 ps
    * - R7
      - The first cut failed setup and the 15% balance rule. It put the
        coefficient sums ahead of one multiply-add (about 1,150 ps) and an add
@@ -82,11 +86,14 @@ those fixes. The runs are those of the verification plan.
        alone (290 ps) was 22% of the slowest stage. The accumulator stage
        (about 440 ps) was 64% of the stage before it.
      - serious
-     - No stage holds a whole multiply-add in RVT. The Farrow lanes are cut
-       with carry-save registers inside, and the decision path is cut into
-       stages near 500 ps around the one-cycle loops of the accumulator and
-       the integrator.
-     - stage-balance script on placed and routed timing, latency assertions
+     - No stage holds a whole product. The Farrow lanes keep both
+       multiply-adds in carry-save form across stages 5 and 6. The band-edge
+       weight product is in carry-save form at ``k_o + 6`` and resolved at
+       ``k_o + 7``, the blend product at ``t + 6`` and resolved at ``t + 7``,
+       and the gains are split into bytes at ``t + 8``.
+     - stage-balance script on routed timing (not yet run), latency
+       assertions. The placement trial's worst path, into decision stage 3 at
+       -261.6 ps, is still open.
    * - R8
      - A ``decision_delay`` below 2 lets the history read meet the write
        address, or return a word a whole pass of the pointer old.
@@ -97,7 +104,8 @@ those fixes. The runs are those of the verification plan.
      - The 11-cycle sample bound held only at the operating fill. Stuffs
        raise the fill, and more words arrive before ``in_ready`` falls.
      - minor
-     - ``in_ready`` counts the words in flight against a fixed high mark.
+     - ``in_ready`` counts the whole window content against ``W_MAX``, as
+       built after R19.
      - run ``backpressure`` with the latency assertion active
    * - R10
      - Sixteen ``clk`` chains and one ``axi_clk`` chain do not fit 16 port
@@ -106,65 +114,115 @@ those fixes. The runs are those of the verification plan.
      - minor
      - Fifteen plus one chains, both clock ports at 100 MHz in ``shift``,
        and ``test_mode`` bypasses the reset synchronizers.
-     - scan shift simulation through every chain, sign-off structure check
+     - scan shift simulation through every chain (not yet run), sign-off
+       structure check. The placement trial stitched 6,957 flops into 15
+       ``clk`` chains and one ``axi_clk`` chain.
    * - R11
      - The band-edge error stored with a returned word is newer than that
        word's MM error by the equalizer's round trip less the band-edge
        pipeline, so the two errors do not share one loop delay.
      - minor
-     - The plan gives both loop delays, and the loop gains are chosen with
-       both.
+     - The loop analysis gives both delays (``L + D + 15`` and ``D + 22``
+       edges), and the gains are chosen in closed loop with both.
      - closed-loop acquisition in the reference model, each error alone and
-       blended
+       blended (loop analysis, section Acquisition and tracking)
    * - R12
      - The unit estimates give about 62,600 synthesized cells at
        ``BE_WIDTH`` = 8 and 51,600 at 4. Hold buffers on the 716 macro
        inputs, scan hold repair and the clock tree bring about 66,000 placed
        cells at 8, far from the planned 50,000.
      - minor
-     - ``BE_WIDTH`` is set from the first synthesis to come nearest 50,000
-       placed cells, and the planned size is corrected to the measured count.
+     - ``BE_WIDTH`` is 4, the width nearest 50,000 placed cells after the
+       first synthesis gave 76,990 cells at 8. The count still lies far above
+       the plan, about 80,000 placed cells at 4 (estimate). The excess is in
+       the Mueller-Muller detector (+9,229 cells), the window (+4,489), the
+       interpolator (+4,428) and the loop filter (+2,523), and it is open.
        Nothing is padded and no function is cut.
-     - cell count by unit after the first synthesis, placed count
+     - placement trial (cells by unit, 87,458 placed at 8)
    * - R13
      - The platform's 10 um halos take about 3,790 um2 and leave the rest of
        the core at 71% density, and a halo cannot hold the hold buffers.
      - minor
      - Halos of about 2 um, with the hold buffers just outside.
-     - floorplan check in CI (keep-outs and density), placed density
+     - floorplan check in CI (keep-outs and density), passed on the placement
+       trial's placed database
    * - R14
      - Second reading. The window's SRAM read port delivers one word per
        cycle, the rate at which the issue consumes it, so a reserve held in
        the SRAM can never feed a skip.
      - serious
      - The whole reserve lives in the tap-buffer registers after the SRAM
-       read, as the specification's window defines it.
-     - runs ``slips`` and ``underflow``
+       read. The tap buffer holds up to 20 samples, a read is issued at a
+       count of 16 or less, and the reserve is 8 samples in steady flow.
+     - runs ``slips`` and ``underflow``, the model's ``window`` command
    * - R15
      - Second reading. The Mueller-Muller error changes sign with the carrier
        phase, because ``y`` is taken before carrier recovery and ``d`` after
        it.
      - serious
-     - A carrier-phase reference ``R``, a leaky sum of ``y * conj(d)``,
-       rotates the sign of the error as the specification's Mueller-Muller
-       section gives. The model's equalizer rotates the carrier phase.
-     - run ``workload``, loop analysis in the reference model
+     - Each polarization keeps a carrier-phase reference
+       ``R' = R - (R >>> 4) + C`` at ``t + 4``, and the signs of its real and
+       imaginary parts rotate ``U`` at ``t + 5`` before the polarizations
+       add. The model's equalizer rotates the carrier phase.
+     - run ``workload``, S-curves and acquisition in the loop analysis
    * - R16
      - Second reading. Skew between the ``clk`` and ``s_axi_aclk`` pins is
        not budgeted on the synchronous crossing, so the chip could break
        paths that pass at block level.
      - minor
      - The integration notes state a pin-to-pin skew of at most 20 ps (5%
-       OCV on about 200 ps of separate branch), and our constraints add it
-       to the uncertainty between ``clk`` and ``axi_clk`` in both directions
-       and both modes.
-     - sign-off timing in ``func`` and ``shift``
+       OCV on about 200 ps of separate branch, an estimate). The ``func`` and
+       ``shift`` constraints now carry it, with 47 ps of setup and 28 ps of
+       hold uncertainty between ``clk`` and ``axi_clk`` in both directions.
+     - sign-off timing in ``func`` and ``shift`` (placement trial timed
+       ``func`` only)
    * - R17
      - Second reading. Gating history accesses by a valid replays old
        errors, and gating the reads by ``dec_valid`` keeps the band-edge
        error out of the loop until decisions start.
      - serious
-     - The history is written and read in every cycle outside reset, and
-       ``dec_valid`` qualifies only the MM error from carrier-recovery
-       decisions.
+     - History accesses are never gated. The three macros are written and
+       read at every edge outside reset, and ``dec_valid`` qualifies only the
+       MM error when the decisions come from carrier recovery.
      - runs ``gaps`` and ``main_reset``
+   * - R18
+     - Architecture change. With ``EPS`` clamped at ``2**30``, ``4 * EPS``
+       reaches a whole sample, so a stuff can come in every word and eight
+       issues consume only 24 samples. The model's window study with the
+       clamp raised to ``2**30`` gives 13 edges from acceptance to output
+       under sustained stuffing, which breaks the 11-edge bound.
+     - serious
+     - ``EPS`` is clamped to ``+-(2**29 - 1)``, so ``|4 * EPS|`` stays below
+       half a sample and at most one word in any two consecutive words slips.
+       Eight issues then consume at least 28 samples.
+     - run ``backpressure`` with the latency assertion, the model's
+       ``window`` command (11 edges with a stuff in every second word)
+   * - R19
+     - Architecture change. The earlier ``FLIGHT_MAX`` rule held
+       ``in_ready`` against the words in flight with ``TB_READ_MAX`` = 12.
+       A stuff at the steady fill blocked the next read, the fill settled at
+       a count of 9 and the reserve fell from 4 samples to 1, and under
+       sustained stuffing a sample took 12 to 13 edges.
+     - serious
+     - ``in_ready`` counts the whole window content
+       ``W = count + 4 * (inreg + fifo + pending)`` against ``W_MAX`` = 28,
+       with ``TB_READ_MAX`` = 16, ``START_COUNT`` = 12 and up to two words in
+       the SRAM. The plan derives 28 from the bound. The reserve is 8 samples
+       in steady flow and at least 4 after stuff runs. Samples accepted at or
+       before a window start and those that wait through an underflow are
+       exempt.
+     - run ``backpressure`` with the latency assertion, the model's
+       ``window`` command (10 to 11 edges, reserve 8 and 5)
+   * - R20
+     - Architecture change. With the output register at ``k + 4``, a sample
+       must leave with the issue at ``t_a + 7``, and seven issues consume
+       only 24 samples under the clamp. The model's window study with the
+       output register moved to ``k + 4`` gives 12 edges at ``W_MAX`` = 28,
+       and a steady reserve of only 4 samples at ``W_MAX`` = 24.
+     - serious
+     - The output register loads at ``k + 3`` (steering at ``k``, two Farrow
+       stages, output register), which gives the window an eighth issue. The
+       Farrow stages now come near 600 ps in RVT (estimate) and are the first
+       candidates for LVT.
+     - sample-path latency assertion in every run, run ``decision``
+       (14 + 3 edges), stage-balance script on routed timing (not yet run)

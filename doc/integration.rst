@@ -58,7 +58,9 @@ Resets and test pins
 
 ``rst_n`` (main domain) and ``s_axi_aresetn`` (AXI domain) are asynchronous
 and active low. Each passes a two-stage synchronizer on its own clock, so the
-block acts on a reset two edges of that clock after the pin changes. Either
+block acts on a reset two edges of that clock after the pin changes.
+``in_ready`` falls one edge earlier, and the AXI ready outputs are low in the
+cycle before the first reset edge, so no transfer is taken into a reset. Either
 reset may be asserted at any time and in any order. A main reset alone stops
 the datapath and keeps the configuration, and an AXI reset alone returns the
 configuration to its defaults, which stops the loop.
@@ -120,11 +122,12 @@ What the chip must guarantee
   20 ps at our pins.
 * The upstream holds its word while ``in_ready`` is low, and delivers a word
   in every cycle while ``in_ready`` is high once the window runs. A missed
-  word costs the window one word of reserve, which is all it has.
+  word costs the window four samples of reserve. The reserve is at least one
+  word when the window starts and two words in steady flow.
 * The main clock is steered from the ``FREQ_OFFSET`` readback, so that slips
-  come in short runs in both directions. One word of reserve covers a net
-  run of four skips, and a longer run underflows the window, which then drops
-  ``out_valid``, counts the event and re-primes.
+  come in short runs in both directions. Each net skip takes one sample of
+  reserve, and a net run of skips longer than the reserve underflows the
+  window, which then drops ``out_valid``, counts the event and re-primes.
 * The equalizer returns its output on ``ret_*`` at a fixed delay, and carrier
   recovery returns its decisions on ``dec_*`` a fixed number of cycles after
   the matching ``ret`` word. ``DECISION_DELAY`` is set to that number, which

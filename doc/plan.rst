@@ -3,38 +3,55 @@ Lobatse-TR plan
 
 Lobatse-TR is hardened once as a flat ASAP7 block and placed sixteen times on
 the chip, one copy per digital subcarrier. It contains five two-port SRAMs and
-about 50,000 placed cells, and it runs from one 889 ps main clock (``clk``)
-with the AXI4-Lite registers on ``s_axi_aclk``, which is ``clk`` divided by
-two. Data flows west to east. Samples enter on the west edge, pass through the
-window, the interpolator and the band-edge detector, and leave on the east
-edge towards the equalizer. The equalizer's output and carrier recovery's
-decisions come back on the east edge, wait in the history macros and drive
-the Mueller-Muller detector, the loop filter and the phase accumulator, which
-closes the loop back into the interpolator. The 256-bit soft-decision bus to
-the FEC crosses the block from south to north and takes no part in the
-function.
+runs from one 889 ps main clock (``clk``) with the AXI4-Lite registers on
+``s_axi_aclk``, which is ``clk`` divided by two. Data flows west to east.
+Samples enter on the west edge, pass through the window, the interpolator and
+the band-edge detector, and leave on the east edge towards the equalizer. The
+equalizer's output and carrier recovery's decisions come back on the east
+edge, wait in the history macros and drive the Mueller-Muller detector, the
+loop filter and the phase accumulator, which closes the loop back into the
+interpolator. The 256-bit soft-decision bus to the FEC crosses the block from
+south to north and takes no part in the function.
 
 The specification is the contract for behavior. This plan adds the pipeline,
 the sizes and margins behind it, the floorplan and the clocking. Edge numbers
 below are the specification's.
 
-=========================  ============================  ==============================
-Unit                       Memories                      Estimated cells
-=========================  ============================  ==============================
-Sample window              2 x ``fakeregfile_64x64``     4,000
-Interpolator (16 lanes)                                  24,000
-Phase accumulator                                        1,500
-Band-edge detector                                       22,000 at ``BE_WIDTH`` = 8,
-                                                         11,000 at 4
-History                    3 x ``fakeregfile_128x64``    1,000
-Mueller-Muller detector                                  3,000
-Blend and loop filter                                    3,500
-Registers and crossing                                   3,000
-Pass-through                                             600
-Total                                                    62,600 at 8, 51,600 at 4
-=========================  ============================  ==============================
+Size
+----
 
-The cell counts are estimates until the first synthesis.
+The block was planned at about 50,000 placed cells. The first synthesis, at
+``BE_WIDTH`` = 8, gave 76,990 cells and 9,741 um2 of standard cells, and the
+first placement gave 87,458 cells (placement trial, sections Synthesis and
+Placement). The units compare with their estimates as follows.
+
+===========================  ============================  ==========  ===========  ========
+Unit                         Memories                      Estimate    Synthesized  Excess
+===========================  ============================  ==========  ===========  ========
+Interpolator (16 lanes)                                    24,000      28,428       +4,428
+Band-edge detector                                         22,000      16,751       -5,249
+Mueller-Muller detector                                    3,000       12,229       +9,229
+Sample window                2 x ``fakeregfile_64x64``     4,000       8,489        +4,489
+Blend and loop filter                                      3,500       6,023        +2,523
+Registers and crossing                                     3,000       2,213        -787
+Phase accumulator                                          1,500       1,201        -299
+Pass-through                                               600         768          +168
+History                      3 x ``fakeregfile_128x64``    1,000       439          -561
+Top level and synchronizers                                            367          +367
+Total                                                      62,600      76,990       +14,390
+===========================  ============================  ==========  ===========  ========
+
+The unit rows add up to 76,908, and the record gives 76,990 for the whole
+netlist. Both columns are at ``BE_WIDTH`` = 8.
+
+The block is built with ``BE_WIDTH`` = 4, the even width that comes nearest
+the planned 50,000 placed cells. Halving the detector's samples saves about
+7,000 cells, which leaves about 70,000 synthesized and 80,000 placed cells.
+Both figures are estimates until the next synthesis. The count still lies far
+above the plan, about 60% over it. No width of the band-edge detector can
+close that gap, because the excess sits in the Mueller-Muller detector (four
+times its estimate), the window, the interpolator and the loop filter. Those
+units must be reviewed before the block size can be taken as planned.
 
 Stage budget
 ------------
@@ -49,11 +66,11 @@ logic and wire between two flops may take
 
 A 10 x 12 multiply-add takes about 800 ps in RVT at SS, about 600 ps in LVT
 (0.75 of that) and about 500 ps in SLVT (0.62). So no RVT stage can hold a
-whole multiply-add. We cut the multipliers with their partial products in
-carry-save form at the stage register and put the carry-propagate add into
-the next stage. Two stages must hold a whole product anyway, because the
-specification takes the configuration operand at that stage's own edge. They
-are described with the tables below.
+whole multiply-add. We cut every multiplier with its partial products in
+carry-save form at a stage register and put the carry-propagate add into the
+next stage. The specification takes the band-edge weight and the blend weight
+at the edge that loads the carry-save product, so no stage holds a whole
+product.
 
 The SRAMs have a typical view only. We derate their 218 ps access by 10% to
 240 ps, and their 50 ps setup and hold grow alike to 55 ps. A stage that
@@ -62,35 +79,45 @@ starts at an SRAM output keeps (889 - 27 - 37 - 10) / 1.05 - 240 = about
 SRAM input keeps (889 - 27 - 55 - 10) / 1.05 - 106 = about 650 ps. At FF the
 flop's clock-to-output is only 43 to 51 ps, short of the 55 ps hold plus the
 8 ps hold uncertainty, so each of the 716 data, mask, address and enable
-inputs of the five macros needs one or two hold buffers. These are placed just outside the macro halos.
+inputs of the five macros needs one or two hold buffers. These are placed just
+outside the macro halos.
 
 Sample path
 -----------
 
 A word accepted at edge ``t_a`` reaches the tap buffer at ``t_a + 3``. The
 word that consumes a sample issues at edge ``k``, when its taps are steered
-out of the tap buffer, and its output register loads at ``k + 4``.
+out of the tap buffer, and the output register loads it at ``k + 3``. Stage
+``N`` of the table is the register group named ``sample_stageN``.
 
-==============  ====================================================  ============
-Edge            Stage contents                                        Estimate
-==============  ====================================================  ============
-``t_a``         input register at the west pins                       port
-``t_a + 1``     SRAM write at ``wptr``                                SRAM
-``t_a + 2``     SRAM read address                                     SRAM
-``t_a + 3``     read word appended to the tap buffer                  SRAM
-``k``           issue: tap steering by ``carry_j``, ``V1`` and        450 ps
-                ``V2``, tap buffer shift by ``4 + slip``, phase
-                register update
-``k + 1``       ``V2 * M + V1 * 1024`` in carry-save form             450 ps
-``k + 2``       carry-propagate add and shift to ``W``, partial       450 ps
-                products of ``W * M``
-``k + 3``       ``W * M + t1 * 8192`` in carry-save form              450 ps
-``k + 4``       final add, rounding, saturation into the output       450 ps
-                register, which drives the east pins
-==============  ====================================================  ============
+==============  =====  =============================================  ============
+Edge            Stage  Contents                                       Estimate
+==============  =====  =============================================  ============
+``t_a``         0      input register at the west pins                port
+``t_a + 1``     1      SRAM write at ``wptr``                         SRAM
+``t_a + 2``     2      SRAM read address                              SRAM
+``t_a + 3``     3      read word appended to the tap buffer           SRAM
+``k``           4      issue: tap steering by ``carry_j``, ``V1``     450 ps
+                       and ``V2``, tap-buffer shift by
+                       ``4 + slip``, phase register update
+``k + 1``       5      ``V1 * 1024 + V2 * M`` in carry-save form      600 ps
+``k + 2``       6      carry-propagate add to ``W``, then             600 ps
+                       ``W * M + t1 * 8192`` in carry-save form
+``k + 3``       7      last adder levels, final add, rounding and     600 ps
+                       saturation into the output register, which
+                       drives the east pins
+==============  =====  =============================================  ============
 
-The band-edge detector follows the output register (``k_o = k + 4``). It is
-not a fixed-latency path, but it must meet the same stage budget.
+The Farrow arithmetic that the first cut spread over four stages of about
+450 ps now fits into three after the issue, so each of them comes near 600 ps
+in RVT. That is within the 670 ps budget with little margin, and it leaves the
+issue stage about 25% faster than the slowest. The three Farrow stages are
+therefore the first candidates for LVT (about 450 ps), and the routed stage
+report decides.
+
+The band-edge detector follows the output register (``k_o = k + 3``), in
+stages named ``band_edge_stageN`` that load at ``k_o + N``. It is not a
+fixed-latency path, but it must meet the same stage budget.
 
 ==============  ====================================================  ============
 Edge            Stage contents                                        Estimate
@@ -98,79 +125,72 @@ Edge            Stage contents                                        Estimate
 ``k_o + 1``     differences ``a`` and ``b``, using the previous       300 ps
                 word's last three samples
 ``k_o + 2``     products ``aI*bI`` and ``aQ*bQ`` in carry-save form   450 ps
-``k_o + 3``     signed sum over samples and polarizations             450 ps
-``k_o + 4``     ``E_raw`` resolved, rounded and saturated to ``s``    400 ps
-``k_o + 5``     ``s`` recoded for the weight multiply                 200 ps
-``k_o + 6``     ``s * w``, rounding and saturation into the           650 ps
-                band-edge error register
+``k_o + 3``     signed sum per polarization                           450 ps
+``k_o + 4``     sum over both polarizations                           400 ps
+``k_o + 5``     ``E_raw`` rounded to ``s``                            300 ps
+``k_o + 6``     ``s * w`` in carry-save form, with ``w`` and the      450 ps
+                rate select as seen at this edge
+``k_o + 7``     carry-propagate add, rounding and saturation into     400 ps
+                the band-edge error register
 ==============  ====================================================  ============
-
-The specification takes ``w`` as seen at ``k_o + 6``, so the whole product
-``s * w`` sits in the last stage. We Booth-recode ``s`` one stage earlier so
-that the last stage only selects the partial products, compresses them and
-rounds. That stage is the longest on the block and may need LVT.
 
 Decision path
 -------------
 
 The decision register captures ``dec_data`` at edge ``t``. The history is
 read at ``t + 1``, ``EPS`` loads at ``t + 10`` and the phase register takes it
-at its next issue edge, by ``t + 11``.
+at its next issue edge, by ``t + 11``. Stage ``N`` is the register group
+named ``decision_stageN``, and the phase register is sample stage 4.
 
-==============  ====================================================  ============
-Edge            Stage contents                                        Estimate
-==============  ====================================================  ============
-``t``           ``dec`` and ``ret`` port registers at the east pins   port
-``t + 1``       history read address ``hw - D``                       SRAM
-``t + 2``       240 ps access, decision select, products              SRAM
-                ``y * conj(d)``
-``t + 3``       ``U`` and ``C`` summed per polarization               450 ps
-``t + 4``       carrier reference ``R' = R - (R >>> 4) + C``,         450 ps
-                a one-cycle loop
-``t + 5``       ``e_X`` and ``e_Y`` from the signs of ``R'``          400 ps
-``t + 6``       ``e_mm``, difference ``e_mm - e_be``, recoding        450 ps
-``t + 7``       blend product with ``wb``, rounding, saturation       650 ps
-                to ``e``
-``t + 8``       ``e * kp`` and ``e * ki`` in carry-save form          450 ps
-``t + 9``       integrator ``I' = sat(I + e * ki, 32)`` (one-cycle    450 ps
-                loop), ``P`` resolved
-``t + 10``      ``EPS' = clamp(P + I')``                              400 ps
-``t + 11``      phase: ``ACC + j * EPS``, ``mu_j``, ``carry_j``,      450 ps
-                ``slip`` (one-cycle loop)
-==============  ====================================================  ============
+==============  =====  =============================================  ================
+Edge            Stage  Contents                                       Figure
+==============  =====  =============================================  ================
+``t``           0      ``dec`` and ``ret`` port registers at the      port
+                       east pins
+``t + 1``       1      history read address ``hw - D``, decisions     SRAM
+                       wait for the read
+``t + 2``       2      240 ps access, decision select                 SRAM
+``t + 3``       3      products ``y * conj(d)``, ``U`` and ``C`` per  1,084 ps, placed
+                       polarization
+``t + 4``       4      carrier reference ``R' = R - (R >>> 4) + C``   450 ps
+                       (one-cycle loop)
+``t + 5``       5      ``e_X`` and ``e_Y`` from the signs of          400 ps
+                       ``R'``, ``e_mm``
+``t + 6``       6      blend product in carry-save form, with         450 ps
+                       ``wb`` as seen at this edge
+``t + 7``       7      blend resolved and rounded to ``e``            400 ps
+``t + 8``       8      ``e * kp`` and ``e * ki`` in carry-save        450 ps
+                       form, with the gains seen at this edge
+``t + 9``       9      integrator ``I' = sat(I + e * ki, 32)``        450 ps
+                       (one-cycle loop), lock counter, ``P``
+``t + 10``      10     ``EPS' = clamp(P + I')`` to                    400 ps
+                       ``+-(2**29 - 1)``
+``t + 11``      4      phase: ``ACC + j * EPS``, ``mu_j``,            450 ps
+                       ``carry_j``, ``slip`` (one-cycle loop)
+==============  =====  =============================================  ================
+
+The figures are estimates except the stage into ``t + 3``, which the placement
+trial measured at SS with placement parasitics (214 ps from clock to output
+and 870 ps of products and sums, -261.6 ps of slack). It is the worst path on
+the block and must be cut again before the decision path can be balanced.
 
 The blend is written as ``16384 * e_be + wb * (e_mm - e_be)``, which needs one
-product instead of two. As with the band-edge weight, ``wb`` is taken at
-``t + 7``, so the product and its rounding sit in that stage, and the
-difference is recoded at ``t + 6``. ``kp`` and ``ki`` are taken at ``t + 8``
-and only need their products in carry-save form there. The three one-cycle
-loops (``R``, ``I`` and ``ACC``) set the floor near 450 ps. The phase stage
-adds ``3 * EPS`` as ``EPS + 2 * EPS`` in a three-input adder.
-
-The figures in these tables are estimates from the unit sizes, and the first
-synthesis replaces them.
+product instead of two. Both gains are split into a signed upper byte and an
+unsigned lower byte, and the partial products meet the integrator at
+``t + 9``. The three one-cycle loops (``R``, ``I`` and ``ACC``) set the floor
+near 450 ps. The phase stage adds ``3 * EPS`` as ``EPS + 2 * EPS`` in a
+three-input adder.
 
 Stage balance
 -------------
 
 On both fixed-latency paths, each internal stage's routed worst path must lie
 within 15% of the slowest stage on its path. Port stages (``t_a``, the pins
-after ``k + 4``, and ``t``) and SRAM stages (``t_a + 1`` to ``t_a + 3``,
-``t + 1`` and ``t + 2``) are excepted. On the sample path the stages
-``k`` to ``k + 4`` come out near 450 ps and need no action. On the decision
-path the stage into ``t + 7`` is the outlier at about 650 ps in RVT. We build
-it in LVT, which brings it to about 490 ps, so the 450 ps stages stay within
-15% (0.85 x 490 = 417 ps). The light stages into ``t + 5`` and ``t + 10``
-(about 400 ps) would then sit just outside. If the routed figures confirm
-that, the stage into ``t + 7`` goes to SLVT (about 400 ps), which leaves a
-450 ps stage as the slowest and every other stage above 383 ps. We never pad
-a fast stage to meet the rule.
-
-Pipeline registers on the two paths carry their stage number in their names
-(``sample_stageN`` and ``decision_stageN``), so the balance script finds them
-by query. On the decision path stage ``N`` loads at edge ``t + N``. On the
-sample path stages 0 to 3 load at ``t_a`` to ``t_a + 3``, and stages 4 to 8
-at ``k`` to ``k + 4``, so the output register is stage 8.
+after ``k + 3``, and ``t``) and SRAM stages (sample stages 1 to 3, decision
+stages 1 and 2) are excepted. On the sample path the Farrow stages set the
+slowest figure, as discussed above. On the decision path the stage into
+``t + 3`` fails setup today, so its recut sets the reference for every other
+stage. We never pad a fast stage to meet the rule.
 
 Window reserve and sample latency
 ---------------------------------
@@ -181,34 +201,55 @@ reserve at start is
 
    R = 12 - 8 = 4 samples, one word.
 
-The SRAM read port delivers one word (four samples) per cycle, while an
-issue with a skip consumes five, so a reserve held in the SRAM could never be
-fetched in time to feed a skip. The whole reserve therefore lives in the
-tap-buffer registers after the SRAM read.
+Sample 0 after a main reset is a tap only, because the first word has base 1.
 
-The 11-edge bound splits into three parts. A word accepted at ``t_a`` is
-written at ``t_a + 1``, read at ``t_a + 2`` and joins the tap buffer at
-``t_a + 3``, so it is first seen by an issue at ``t_a + 4``. The output
-register loads 4 edges after the issue. That leaves 4 issues (``t_a + 4`` to
-``t_a + 7``) to consume all four samples of the word. With ``c`` samples seen
-at ``t_a + 4`` and no slips, the newest sample sits at ``tb[c - 1]`` and goes
-out with the issue ``floor((c - 2) / 4)`` edges later. ``TB_READ_MAX`` = 12
-caps the count after a read at 16, which gives ``floor(14 / 4) = 3`` and so
-``t_a + 7``, as long as the word did not wait in the SRAM, which
-``FLIGHT_MAX`` = 3 limits. In steady running the count seen at each issue is
-12, and the newest sample of a word leaves ``out_data`` 10 edges after its
-acceptance. The first word after a main reset is the slowest case at 11
-edges.
+The SRAM read port delivers one word (four samples) per cycle, while an issue
+with a skip consumes five, so a reserve held in the SRAM could never be
+fetched in time to feed a skip. The reserve therefore lives in the tap-buffer
+registers after the SRAM read. A read is issued while the count after the edge
+is at most ``TB_READ_MAX`` = 16, so the tap buffer holds up to 20 samples, and
+up to two words wait in the SRAM.
 
-Each skip takes one sample from the reserve and one word of upstream gap takes
-four, so the upstream must deliver a word in every cycle once the window runs.
-Note that a stuff at the steady fill raises the count after the edge to 13,
-which blocks the next read, and ``in_ready`` then falls for one cycle. We
-worked the window rules through edge by edge for this case. The fill settles
-at a count of 9, so the reserve drops to one sample until further stuffs
-raise it again. Stuffs in words closer than every fifth one also slow the
-consumption enough for a sample to take 12 edges (13 with a stuff in every
-word), and the samples that wait through an underflow take longer still.
+``in_ready`` stays high while the whole window content
+``W = count + 4 * (inreg + fifo + pending)`` after the edge is at most
+``W_MAX`` = 28. That limit comes from the 11-edge bound. Take a word accepted
+at edge ``t_a``, with ``W`` at most 28 after ``t_a - 1``. One of those
+samples (``tb[0]``) is already consumed and serves only as a tap, and the
+issue at ``t_a`` consumes at least three more, so at most ``W - 4`` unconsumed
+samples wait ahead of the new word, and its last sample is at most number
+``W`` in line. The output register loads three edges after an issue, so that
+sample must go out with the issue at ``t_a + 8`` at the latest. The eight
+issues from ``t_a + 1`` to ``t_a + 8`` consume at least 8 x 4 - 4 = 28
+samples, because the ``EPS`` clamp lets at most one word in any two
+consecutive words stuff. So ``W <= 28`` keeps every sample within 11 edges.
+The bound does not cover samples accepted at or before the edge at which the
+window starts, nor samples that wait through an underflow, because no word
+leaves while the window primes.
+
+The reference model runs the window alone for 1,200 cycles in each case and
+reports the worst latency after edge 100 and the smallest reserve, taken as
+the count seen at an issue less 8:
+
+``python3 model/lobatse_model.py window``
+
+===============================  ===============  =======  ================  ==========
+Case                             Latency (edges)  Reserve  ``in_ready`` low  Underflows
+===============================  ===============  =======  ================  ==========
+Steady flow                      10               8        0                 0
+One stuff                        10               5        1                 0
+Stuff in every 2nd word          11               5        112               0
+Run of 6 skips                   10               2        0                 0
+Run of 9 skips                   10               0        1                 1
+Single upstream gap              10               4        0                 0
+Gap every 9th, stuff every 2nd   11               3        26                0
+===============================  ===============  =======  ================  ==========
+
+In steady flow the reserve is 8 samples, two words. A stuff adds one sample,
+which takes the content above ``W_MAX``, so one input word is held back and
+the reserve settles at 5. It stays at or above 4 after stuff runs. Each skip
+takes one sample and each missed upstream word takes four, so the upstream
+must deliver a word in every cycle while ``in_ready`` is high. A longer net
+run of skips than the reserve underflows the window, which then re-primes.
 
 History depth
 -------------
@@ -223,52 +264,59 @@ at the read edge, so both words used by the first valid decision were written
 after the reset or the change of ``D``. At ``D`` = 110 the hold ends after 112
 writes, within one pass of the pointer.
 
-Loop delays
------------
+Loop delays and settings
+------------------------
 
-The two errors reach the phase with different delays. Take a word that leaves
-``out_data`` at edge ``o``, an equalizer that returns its symbols to the
-``ret`` register ``L`` edges later, and ``decision_delay`` equal to carrier
-recovery's delay.
+Counted from the edge at which a word enters ``out_data`` to the first output
+word that its error can change, the Mueller-Muller error takes ``L + D + 15``
+edges and the band-edge error ``D + 22`` (loop analysis, section Loop
+delays). Here ``L`` is the equalizer's delay to the ``ret`` register and
+``D`` is ``decision_delay``. The band-edge error register loads at
+``k_o + 7`` and its history word is written one edge later, so the band-edge
+error stored with a returned word is ``L - 7`` edges newer than that word's
+Mueller-Muller error.
 
-* Band-edge error: register at ``o + 6``, history write at ``o + 7``, read
-  for the decision captured at ``o + 6 + D``, ``EPS`` at ``o + 16 + D``. The
-  first word issued with the new phase leaves ``out_data`` at ``o + 22 + D``.
-* Mueller-Muller error: ``ret`` register at ``o + L``, decision captured at
-  ``o + L + D``, so the first word with the new phase leaves ``out_data`` at
-  ``o + L + D + 16``.
+The gains were chosen in closed loop with the reference model using both
+delays (loop analysis, section Gains). The vectors and the ``workload`` run
+use the blend.
 
-The band-edge error stored with a returned word is therefore ``L - 6`` cycles
-newer than the Mueller-Muller error of that word. The loop gains are chosen
-with the reference model's closed loop using both delays, each error alone
-and blended.
+==================  ==========  =============================================
+Register            Value       Note
+==================  ==========  =============================================
+``BLEND``           0x0400      Mueller-Muller share of one sixteenth
+``WEIGHT``          0x8001      negative, because the band-edge error is
+                                positive when we sample late
+``KP``              10000
+``KI``              10
+``DECISION_DELAY``  32          the model's carrier-recovery delay
+``LOCK_THRESHOLD``  0x800       ``workload`` run
+==================  ==========  =============================================
 
 Outline
 -------
 
 The outline is a 3:2 rectangle, long east-west, sized for 54% utilization of
 the synthesized cells and macros. With ``A`` the synthesized cell area plus
-the macro area, the core is ``A / 0.54``, its width ``sqrt(1.5 * A / 0.54)``
-and its height two thirds of that, rounded to whole rows. The macro area is
-1,311 um2 (2 x 8.36 x 28 plus 3 x 8.36 x 33.6). The outline is fixed at RTL
-freeze from the first synthesis, and the measured column below is filled in
-then.
+the macro area, the core is ``A / 0.54``. The macro area is 1,311 um2
+(2 x 8.36 x 28 plus 3 x 8.36 x 33.6). The outline was fixed from the first
+trial synthesis and stays fixed while the RTL settles. The floorplan check
+holds the current netlist to 54 +- 1%.
 
-=================================  ======================  ================
-Quantity                           Plan estimate           Measured
-=================================  ======================  ================
-``BE_WIDTH``                       8                       to be measured
-Synthesized cells                  about 62,000            to be measured
-Synthesized cell area              6,100 um2               to be measured
+=================================  ======================  ===========================
+Quantity                           Plan estimate           Placement trial
+=================================  ======================  ===========================
+``BE_WIDTH``                       8                       8 (now built at 4)
+Synthesized cells                  about 62,000            76,990
+Synthesized cell area              6,100 um2               9,741 um2 (outline sized
+                                                           from 9,801 um2)
 Macro area                         1,311 um2               1,311 um2 (LEF)
-Core area                          13,700 um2              to be measured
-Core width x height                144 x 96 um             to be measured
-Placed cells                       about 66,000            to be measured
-=================================  ======================  ================
-
-``BE_WIDTH`` takes the even value (4, 6 or 8) whose placed count comes
-nearest 50,000 cells, and the planned size is then corrected to the measured
-count.
+Core area                          13,700 um2              20,561 um2
+Core width x height                144 x 96 um             176.688 x 116.370 um
+Die width x height                                         181.008 x 120.690 um
+Utilization at floorplan           54%                     53.8%
+Placed cells                       about 66,000            87,458
+Utilization after placement                                61.2%
+=================================  ======================  ===========================
 
 Floorplan
 ---------
@@ -294,16 +342,16 @@ on the west side in R0, so both are placed MY to turn the pins towards the
 logic. The input register sits between them at the sample pins.
 
 The three history macros (``fakeregfile_128x64``, 8.36 x 33.6 um) sit in the
-east quarter, west of the output, return and decision registers. Three of
-them (100.8 um) do not fit one column of 96 um, so macros 0 and 1 share the
-eastern column, flush with the north and south edges, and macro 2 stands in
-a second column to the west, against the south edge, with a routing channel
-between the columns. All three are placed R0, which keeps their pins on the
-west side facing the Mueller-Muller detector, whose first stage is placed at
-their pins. No macro is rotated by 90 degrees. Halos are about 2 um, because a
-halo keeps cells out and the hold buffers of the macro inputs belong just
-outside it. The platform's 10 um halos would take about 3,800 um2 and leave
-the rest of the core at about 71% density.
+east quarter, west of the output, return and decision registers. Macros 0 and
+1 share the eastern column, flush with the north and south edges, and macro 2
+stands in a second column to the west, against the south edge, with a routing
+channel between the columns. This leaves about 49 um of the eastern column
+open between macros 0 and 1 for the port registers. All three are placed R0,
+which keeps their pins on the west side facing the Mueller-Muller detector,
+whose first stage is placed at their pins. No macro is rotated by 90 degrees.
+Halos are 2 um, because a halo keeps cells out and the hold buffers of the
+macro inputs belong just outside it. The platform's 10 um halos would take
+about 3,800 um2 (estimate).
 
 The phase accumulator sits at the centroid of the interpolator lanes, and the
 loop filter between it and the Mueller-Muller detector.
@@ -365,8 +413,9 @@ with ``create_generated_clock -divide_by 2 -source [get_ports clk]``, so the
 crossing is timed as synchronous in both directions. The chip delivers
 ``s_axi_aclk`` with at most 20 ps of skew against ``clk`` at our pins. That
 figure is an estimate. Each clock reaches us through about 200 ps of its own
-branch, and 5% OCV on that is 10 ps per clock. We add it to the uncertainty between ``clk`` and ``axi_clk``
-in both directions and both modes, giving 47 ps for setup and 28 ps for hold.
+branch, and 5% OCV on that is 10 ps per clock. Both modes' constraints add it
+to the uncertainty between ``clk`` and ``axi_clk`` in both directions, which
+gives 47 ps for setup and 28 ps for hold.
 
 The clock tree is built from the ``clk`` pin with clock wires estimated on M5
 and no SLVT cells in the tree. The SRAM clock pins (``rclk`` and ``wclk``) are
@@ -401,14 +450,29 @@ Resets
 two-stage synchronizer and are then used synchronously, because the ASAP7
 scan flops have no asynchronous reset. ``test_mode`` selects the port instead
 of the synchronizer output, so the resets are controllable in test. The path
-from each reset port to its first synchronizer flop is a false path, because
-the port is asynchronous and the synchronizer resolves it. The synchronized
-reset reaches every flop of its domain in one cycle through a buffer tree.
+from each reset port to its first synchronizer flop is bounded (445 ps from
+``rst_n``, 710 ps from ``s_axi_aresetn``) and has no hold check, because the
+port is asynchronous and the synchronizer resolves it. The synchronized reset
+reaches every flop of its domain in one cycle through a buffer tree.
+
+``in_ready`` is a register and must already be low in the cycle before the
+first reset edge, so it looks one edge ahead through the first stage of the
+main synchronizer. The AXI ready outputs are combinational and use the
+synchronized AXI reset itself, which is already asserted in the cycle before
+the first reset edge. Note that this makes the first main stage a hazard. It
+can go metastable when ``rst_n`` changes near an edge, and it now feeds the
+``in_ready`` logic as well as the second stage. Its resolution time is what
+remains of the cycle on the path into ``in_ready``, so that path must stay one
+gate long, with the two flops placed together. The constraints bound only the
+wire into the first stage, and the slack out of it must be checked at
+sign-off.
 
 Clock gates sit behind a wrapper around the ASAP7 ICG, with the test enable
 tied to ``scan_en``. A gate opens for the valid of the data its stage loads,
 and also while its domain's reset is asserted, so synchronous resets always
-take effect.
+take effect. The history macros and their pointer have no gate, because they
+are written and read at every edge outside reset, and ``dec_valid`` qualifies
+only the Mueller-Muller error.
 
 Register cloning and cell mix
 -----------------------------
