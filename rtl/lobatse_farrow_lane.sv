@@ -1,38 +1,22 @@
 // One real lane of the piecewise-parabolic Farrow interpolator
 //
-// The lane takes the four steered taps of one component at the issue edge and
-// delivers the saturated output for the output register three edges later.
+// The lane takes the steered coefficients of one component at the issue edge
+// and delivers the saturated output for the output register three edges later.
 // We keep both multiply-adds in carry-save form across a register. V1*1024 +
 // V2*M is reduced ahead of stage 5 and resolved ahead of stage 6, which also
 // reduces W*M, t1*8192 and the constants in two halves. The last two adder
 // levels, the final add and the saturation feed the output register.
 module lobatse_farrow_lane (
-  input  logic              stage4_clk,
-  input  logic              stage5_clk,
-  input  logic              stage6_clk,
-  input  logic signed [7:0] tap0,
-  input  logic signed [7:0] tap1,
-  input  logic signed [7:0] tap2,
-  input  logic signed [7:0] tap3,
-  input  logic [9:0]        stage4_mu,
-  input  logic [9:0]        stage5_mu,
-  output logic [9:0]        result
+  input  logic               stage4_clk,
+  input  logic               stage5_clk,
+  input  logic               stage6_clk,
+  input  logic signed [10:0] v1,
+  input  logic signed [9:0]  v2,
+  input  logic signed [7:0]  t1,
+  input  logic [9:0]         stage4_mu,
+  input  logic [9:0]         stage5_mu,
+  output logic [9:0]         result
 );
-
-  // Coefficients
-  logic signed [10:0] wide0;
-  logic signed [10:0] wide1;
-  logic signed [10:0] wide2;
-  logic signed [10:0] wide3;
-  logic signed [10:0] v1;
-  logic signed [9:0]  v2;
-
-  assign wide0 = 11'(tap0);
-  assign wide1 = 11'(tap1);
-  assign wide2 = 11'(tap2);
-  assign wide3 = 11'(tap3);
-  assign v1 = (wide2 <<< 1) + wide2 - wide3 - wide1 - wide0;
-  assign v2 = 10'(wide3 - wide2 - wide1 + wide0);
 
   logic signed [10:0] sample_stage4_v1;
   logic signed [9:0]  sample_stage4_v2;
@@ -41,7 +25,7 @@ module lobatse_farrow_lane (
   always_ff @(posedge stage4_clk) begin
     sample_stage4_v1 <= v1;
     sample_stage4_v2 <= v2;
-    sample_stage4_t1 <= tap1;
+    sample_stage4_t1 <= t1;
   end
 
   // V1*1024 + V2*M as eleven rows
@@ -84,10 +68,42 @@ module lobatse_farrow_lane (
     sample_stage5_t1 <= sample_stage4_t1;
   end
 
-  // W = (V1*1024 + V2*M) >>> 8
+  // W = (V1*1024 + V2*M) >>> 8, carry select
+  //
+  // We form the upper 14 bits for both carries out of the low byte while that
+  // carry resolves, so the select replaces the last prefix levels.
+  logic        low_byte_carry;
+  logic [13:0] w_without_carry;
+  logic [14:1] w_with_carry;
   logic [13:0] w;
 
-  assign w = 14'((sample_stage5_sum + sample_stage5_carry) >> 8);
+  lobatse_prefix_adder #(
+    .WIDTH (9),
+    .LOW   (8)
+  ) u_w_low (
+    .a   ({1'b0, sample_stage5_sum[7:0]}),
+    .b   ({1'b0, sample_stage5_carry[7:0]}),
+    .sum (low_byte_carry)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (14)
+  ) u_w_plain (
+    .a   (sample_stage5_sum[21:8]),
+    .b   (sample_stage5_carry[21:8]),
+    .sum (w_without_carry)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (15),
+    .LOW   (1)
+  ) u_w_incremented (
+    .a   ({sample_stage5_sum[21:8], 1'b1}),
+    .b   ({sample_stage5_carry[21:8], 1'b1}),
+    .sum (w_with_carry)
+  );
+
+  assign w = low_byte_carry ? w_with_carry : w_without_carry;
 
   // W*M rows, inverted sign bits, two halves
   //
@@ -164,19 +180,50 @@ module lobatse_farrow_lane (
     .carry (final_carry)
   );
 
-  // Final add and saturation to 10 bits
-  logic signed [12:0] value;
-
-  assign value = 13'((final_sum + final_carry) >> 11);
-
-  always_comb begin
-    if (value > 13'sd511) begin
-      result = 10'h1ff;
-    end else if (value < -13'sd512) begin
-      result = 10'h200;
+  // Final add and saturation to 10 bits, carry select
+  //
+  // Both saturated results of the upper 13 bits are ready when the carry out
+  // of the 11 rounded-off bits arrives.
+  function automatic logic [9:0] saturated(input logic [12:0] value);
+    if (value[12:9] == {4{value[12]}}) begin
+      saturated = value[9:0];
+    end else if (value[12]) begin
+      saturated = 10'h200;
     end else begin
-      result = value[9:0];
+      saturated = 10'h1ff;
     end
-  end
+  endfunction
+
+  logic        low_carry_out;
+  logic [12:0] value_without_carry;
+  logic [13:1] value_with_carry;
+
+  lobatse_prefix_adder #(
+    .WIDTH (12),
+    .LOW   (11)
+  ) u_y_low (
+    .a   ({1'b0, final_sum[10:0]}),
+    .b   ({1'b0, final_carry[10:0]}),
+    .sum (low_carry_out)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (13)
+  ) u_y_plain (
+    .a   (final_sum[23:11]),
+    .b   (final_carry[23:11]),
+    .sum (value_without_carry)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (14),
+    .LOW   (1)
+  ) u_y_incremented (
+    .a   ({final_sum[23:11], 1'b1}),
+    .b   ({final_carry[23:11], 1'b1}),
+    .sum (value_with_carry)
+  );
+
+  assign result = low_carry_out ? saturated(value_with_carry) : saturated(value_without_carry);
 
 endmodule

@@ -91,11 +91,25 @@ module lobatse_history (
     end
   end
 
+  // written_next >= D + 2 is resolved on the current count, to keep the
+  // increment out of the compare. Below the ceiling it is count > D.
+  logic fresh_next;
+
+  always_comb begin
+    if (decision_delay != delay_previous) begin
+      fresh_next = 1'b0;
+    end else if (written_count == 7'd127) begin
+      fresh_next = decision_delay <= 7'd125;
+    end else begin
+      fresh_next = written_count > decision_delay;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decision_stage1_fresh <= 1'b0;
     end else begin
-      decision_stage1_fresh <= 8'(written_next) >= 8'(decision_delay) + 8'd2;
+      decision_stage1_fresh <= fresh_next;
     end
   end
 

@@ -1,7 +1,7 @@
 // Farrow interpolator for the eight output samples of a word
 //
-// At the issue edge we steer four taps per output sample from the tap buffer
-// by that sample's carry and load them into the sixteen lanes with its phase.
+// At the issue edge we steer the Farrow coefficients of each output sample by
+// that sample's carry and load them into the sixteen lanes with its phase.
 // A valid bit follows the word through stages 4 to 6 and opens the clock gate
 // of the next stage, and the output register loads the word at stage 7 or
 // zero when there is none.
@@ -95,41 +95,67 @@ module lobatse_interpolator (
     sample_stage5_mu <= sample_stage4_mu;
   end
 
-  // Tap steering and lanes
+  // Coefficients and steering
   //
-  // Output sample j takes taps j + carry_j to j + carry_j + 3, and carry_0 is
-  // always zero.
+  // Output sample j starts at tap j + carry_j, so its taps begin at offset 0
+  // to 4 and carry_0 is always zero. We form V1, V2 and t1 for all five
+  // offsets straight from the tap buffer and let the carries pick among them
+  // at the lane inputs, which keeps the wide carry fanout off the adders.
   logic [159:0] lane_results;
 
   for (genvar p = 0; p < 2; p++) begin : stream
-    for (genvar j = 0; j < 4; j++) begin : sample
-      logic [3:0][15:0] steered;
+    for (genvar q = 0; q < 2; q++) begin : component
+      logic signed [4:0][10:0] offset_v1;
+      logic signed [4:0][9:0]  offset_v2;
+      logic signed [4:0][7:0]  offset_t1;
 
-      for (genvar n = 0; n < 4; n++) begin : tap
+      for (genvar o = 0; o < 5; o++) begin : offset
+        lobatse_farrow_coefficients u_coefficients (
+          .tap0 (taps[128*p+16*o+8*q +: 8]),
+          .tap1 (taps[128*p+16*(o+1)+8*q +: 8]),
+          .tap2 (taps[128*p+16*(o+2)+8*q +: 8]),
+          .tap3 (taps[128*p+16*(o+3)+8*q +: 8]),
+          .v1   (offset_v1[o]),
+          .v2   (offset_v2[o])
+        );
+
+        assign offset_t1[o] = taps[128*p+16*(o+1)+8*q +: 8];
+      end
+
+      for (genvar j = 0; j < 4; j++) begin : sample
+        logic signed [10:0] steered_v1;
+        logic signed [9:0]  steered_v2;
+        logic signed [7:0]  steered_t1;
+
         if (j == 0) begin : fixed
-          assign steered[n] = taps[128*p+16*n +: 16];
+          assign steered_v1 = offset_v1[0];
+          assign steered_v2 = offset_v2[0];
+          assign steered_t1 = offset_t1[0];
         end else begin : moving
           always_comb begin
             if (carry[2*j-1]) begin
-              steered[n] = taps[128*p+16*(j+n-1) +: 16];
+              steered_v1 = offset_v1[j-1];
+              steered_v2 = offset_v2[j-1];
+              steered_t1 = offset_t1[j-1];
             end else if (carry[2*j-2]) begin
-              steered[n] = taps[128*p+16*(j+n+1) +: 16];
+              steered_v1 = offset_v1[j+1];
+              steered_v2 = offset_v2[j+1];
+              steered_t1 = offset_t1[j+1];
             end else begin
-              steered[n] = taps[128*p+16*(j+n) +: 16];
+              steered_v1 = offset_v1[j];
+              steered_v2 = offset_v2[j];
+              steered_t1 = offset_t1[j];
             end
           end
         end
-      end
 
-      for (genvar q = 0; q < 2; q++) begin : component
         lobatse_farrow_lane u_lane (
           .stage4_clk (stage4_clk),
           .stage5_clk (stage5_clk),
           .stage6_clk (stage6_clk),
-          .tap0       (steered[0][8*q +: 8]),
-          .tap1       (steered[1][8*q +: 8]),
-          .tap2       (steered[2][8*q +: 8]),
-          .tap3       (steered[3][8*q +: 8]),
+          .v1         (steered_v1),
+          .v2         (steered_v2),
+          .t1         (steered_t1),
           .stage4_mu  (sample_stage4_mu[j]),
           .stage5_mu  (sample_stage5_mu[j]),
           .result     (lane_results[80*p+20*j+10*q +: 10])

@@ -26,30 +26,71 @@ module lobatse_phase (
   );
 
   // Sums in 34 bits, of which samples 1 to 3 keep bits 33 to 22
+  //
+  // EPS comes straight from a flop of the decision path and the accumulator
+  // closes its loop in one cycle, so every sum is a prefix adder and ACC +
+  // 3*EPS takes one carry-save level ahead of its adder.
   logic [33:0] base;
   logic [33:0] eps_once;
   logic [33:0] eps_twice;
   logic [33:0] eps_four;
-  logic [11:0] upper1;
-  logic [11:0] upper2;
-  logic [11:0] upper3;
+  logic [33:22] sum1;
+  logic [33:22] sum2;
+  logic [33:22] sum3;
   logic [33:0] sum4;
   logic [33:0] partial3;
   logic [33:0] carry3;
+  logic [11:0] upper1;
+  logic [11:0] upper2;
+  logic [11:0] upper3;
 
   assign base = {2'b00, accumulator};
   assign eps_once = {{2{eps[31]}}, eps};
   assign eps_twice = {eps[31], eps, 1'b0};
   assign eps_four = {eps, 2'b00};
 
-  assign upper1 = 12'((base + eps_once) >> 22);
-  assign upper2 = 12'((base + eps_twice) >> 22);
-  assign sum4 = base + eps_four;
+  lobatse_prefix_adder #(
+    .WIDTH (34),
+    .LOW   (22)
+  ) u_sum1 (
+    .a   (base),
+    .b   (eps_once),
+    .sum (sum1)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (34),
+    .LOW   (22)
+  ) u_sum2 (
+    .a   (base),
+    .b   (eps_twice),
+    .sum (sum2)
+  );
+
+  lobatse_prefix_adder #(
+    .WIDTH (34)
+  ) u_sum4 (
+    .a   (base),
+    .b   (eps_four),
+    .sum (sum4)
+  );
 
   // ACC + 3*EPS
   assign partial3 = base ^ eps_once ^ eps_twice;
   assign carry3 = {(base[32:0] & eps_once[32:0]) | (base[32:0] & eps_twice[32:0]) | (eps_once[32:0] & eps_twice[32:0]), 1'b0};
-  assign upper3 = 12'((partial3 + carry3) >> 22);
+
+  lobatse_prefix_adder #(
+    .WIDTH (34),
+    .LOW   (22)
+  ) u_sum3 (
+    .a   (partial3),
+    .b   (carry3),
+    .sum (sum3)
+  );
+
+  assign upper1 = sum1[33:22];
+  assign upper2 = sum2[33:22];
+  assign upper3 = sum3[33:22];
 
   // Carries and slip are one-hot, bit 0 for +1 and bit 1 for -1
   always_ff @(posedge phase_clk) begin
