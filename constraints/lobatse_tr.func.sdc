@@ -94,7 +94,8 @@ set_max_delay -ignore_clock_latency 710 -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Scan ports
-# They carry no functional data, so they get the whole cycle inside the block.
+# They carry no functional data. They get the budget of the other
+# chip-level pins of the block, so that the chain ends stay near their pins.
 # Chain 15 runs on the AXI clock.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
@@ -103,10 +104,10 @@ set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sca
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
   scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$clk_arrival -min 0 $clk_scan_in
-set_input_delay {*}$clk_arrival -max 0 $clk_scan_in
+set_input_delay {*}$clk_arrival -max 445 $clk_scan_in
 set_output_delay {*}$clk_arrival -min 0 $clk_scan_out
-set_output_delay {*}$clk_arrival -max 0 $clk_scan_out
+set_output_delay {*}$clk_arrival -max 445 $clk_scan_out
 set_input_delay {*}$axi_arrival -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$axi_arrival -max 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_arrival -max 445 [get_ports {scan_in[15]}]
 set_output_delay {*}$axi_arrival -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$axi_arrival -max 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_arrival -max 445 [get_ports {scan_out[15]}]

@@ -40,17 +40,17 @@ export ABC_AREA       = 0
 
 # Floorplan
 # The core holds the synthesized cells and the macros at 54%:
-#   A = (cells + macros) / 0.54 = (9801.1 + 1310.9) / 0.54 = 20577.7 um2
-#   cells  = 9801.1 um2 from the first trial synthesis (synth_stat less macros)
-#   macros = 2 x 8.360 x 28.000 + 3 x 8.360 x 33.600 = 1310.9 um2
+#   A = (cells + macros) / 0.54 = (9398.7 + 1310.8) / 0.54 = 19832.5 um2
+#   cells  = 9398.7 um2 of standard cells in 1_synth.odb at BE_WIDTH 4
+#   macros = 2 x 8.360 x 28.000 + 3 x 8.360 x 33.600 = 1310.8 um2
 # The die is 3:2, and the core lies 2.16 um inside it on every side, a common
 # multiple of the row height (0.27 um) and the macro pin pitch (0.048 um). With
-# H the die height, (1.5 H - 4.32)(H - 4.32) = A gives H = 120.69 um for 431
-# rows, and W = 1.5 H = 181.008 um on the site grid (0.054 um). The outline
-# stays fixed while the RTL settles, and scripts/check_floorplan.tcl holds the
-# current netlist to 54 +- 1%.
-export DIE_AREA  = 0 0 181.008 120.690
-export CORE_AREA = 2.16 2.16 178.848 118.530
+# H the die height, (1.5 H - 4.32)(H - 4.32) = A gives H = 118.53 um for 423
+# rows, and W = 1.5 H = 177.822 um on the site grid (0.054 um). The outline is
+# fixed from this synthesis, and scripts/check_floorplan.tcl holds the current
+# netlist to 54 +- 1%.
+export DIE_AREA  = 0 0 177.822 118.530
+export CORE_AREA = 2.16 2.16 175.662 116.370
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_HALO_UM       = 2.0
 export MACRO_PLACE_HALO    = 2 2

@@ -124,7 +124,8 @@ set clk_flops {}
 set axi_flops {}
 set other 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
+  # Repair may have sized a scan flop up or swapped its threshold
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   switch [clock_source [[$inst findITerm CLK] getNet]] {

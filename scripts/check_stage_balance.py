@@ -4,10 +4,12 @@ import sys
 
 LIMIT = 0.15
 
-# Port and SRAM stages are excepted by the rule
+# Port and SRAM stages are excepted by the rule: the input register, the SRAM
+# write, read and read data on the sample path, and the decision register and
+# the history read on the decision path
 EXCEPTED = {
-    "sample": {1, 2, 3},
-    "decision": {1, 2},
+    "sample": {0, 1, 2, 3},
+    "decision": {0, 1, 2},
 }
 
 
@@ -22,9 +24,12 @@ def read_report(path):
             if fields[0] == "period_ps" and len(fields) == 2:
                 period = float(fields[1])
             elif len(fields) == 3 and fields[0] in EXCEPTED:
+                stage = int(fields[1])
                 if fields[2] == "none":
-                    raise SystemExit(f"STAGE BALANCE FAIL: {path}:{number} stage {fields[1]} of {fields[0]} has no timed path")
-                stages.setdefault(fields[0], {})[int(fields[1])] = float(fields[2])
+                    if stage in EXCEPTED[fields[0]]:
+                        continue
+                    raise SystemExit(f"STAGE BALANCE FAIL: {path}:{number} stage {stage} of {fields[0]} has no timed path")
+                stages.setdefault(fields[0], {})[stage] = float(fields[2])
             else:
                 raise SystemExit(f"STAGE BALANCE FAIL: {path}:{number} unparsed line: {line.strip()}")
     if period is None:

@@ -1,16 +1,15 @@
-# Worst register-to-register path of each pipeline stage on the two fixed-latency paths
-# Usage: openroad -exit -no_init scripts/report_stages.tcl with ODB, SDC, SPEF (optional), OUT in the environment
+# Worst path into each pipeline stage of the two fixed-latency paths
+# ODB, SDC and OUT from the environment; SPEF when the database is routed
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*{_RVT_,_LVT_,_SLVT_}SS_nldm_2*.lib*] {
+  read_liberty $lib
+}
+foreach lib [glob $platform/lib/NLDM/fakeregfile_*.lib] {
+  read_liberty $lib
+}
 read_db $::env(ODB)
-
-# Liberty at SS
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/*SS*.lib*] {
-  read_liberty $lib
-}
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib] {
-  read_liberty $lib
-}
+source $platform/setRC.tcl
 read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
@@ -22,26 +21,42 @@ set period [get_property [get_clocks clk] period]
 set out [open $::env(OUT) w]
 puts $out "period_ps $period"
 
-proc stage_cells {pattern} {
-  return [get_cells -hierarchical -quiet $pattern]
+# Stage patterns
+# Stage N holds the registers named after it. The phase register closes the
+# decision path, one edge after EPS.
+set stages {}
+for {set stage 0} {$stage <= 7} {incr stage} {
+  lappend stages sample $stage "*sample_stage${stage}_*"
 }
+for {set stage 0} {$stage <= 10} {incr stage} {
+  lappend stages decision $stage "*decision_stage${stage}_*"
+}
+lappend stages decision 11 "*u_phase.*"
 
-# Each stage N is the worst path that ends on registers of stage N and
-# starts on registers of stage N - 1. Its delay is the period less its slack.
-foreach {path prefix first last} {sample sample_stage 1 12 decision decision_stage 1 12} {
-  for {set stage $first} {$stage <= $last} {incr stage} {
-    set from [stage_cells "*${prefix}[expr {$stage - 1}]_*"]
-    set to [stage_cells "*${prefix}${stage}_*"]
-    if {[llength $from] == 0 || [llength $to] == 0} {
-      continue
+# Worst path from any register into each stage
+set registers [all_registers -clock_pins]
+foreach {path stage pattern} $stages {
+  set cells [get_cells -quiet $pattern]
+  set pins {}
+  foreach cell $cells {
+    set data [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    foreach pin $data {
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      lappend pins $pin
     }
-    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
-    if {[llength $paths] == 0} {
-      puts $out "$path $stage none"
-      continue
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    puts $out [format "%s %d %.1f" $path $stage [expr {$period - $slack}]]
   }
+  if {[llength $pins] == 0} {
+    puts $out "$path $stage none"
+    continue
+  }
+  set paths [find_timing_paths -from $registers -to $pins -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $out "$path $stage none"
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts $out [format "%s %d %.1f" $path $stage [expr {$period - $slack}]]
 }
 close $out

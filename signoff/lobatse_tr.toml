@@ -42,12 +42,12 @@ reason = "asynchronous reset pins, each into a two-stage synchronizer of its own
 [power]
 mode = "func"
 
-# Scan ports carry no functional data: in func mode they are held to the
-# whole cycle inside the block
+# Scan ports carry no functional data; in func mode they take the budget of
+# the pass-through pins
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
