@@ -12,11 +12,15 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: ci bench-ci bench mutants coverage vectors vectors-check four-state place-ci early check-floorplan \
+.PHONY: placed-checks ci bench-ci bench mutants coverage vectors vectors-check four-state place-ci early check-floorplan \
         check-floorplan-bad stage-balance signoff clean
 
 # CI: sources, bench and mutants, then the flow through global placement
-ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad
+ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad placed-checks
+
+# Scan shift, cloning and SLVT share on the globally placed database
+placed-checks:
+	$(MAKE) scan-shift check-cloning check-slvt ODB=$(GLOBAL_PLACED_ODB)
 
 bench-ci:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
@@ -65,3 +69,24 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff build/four_state
+
+.PHONY: scan-shift scan-shift-bad check-cloning check-cloning-bad check-slvt check-slvt-bad
+
+# Checks on the placed database (ODB= names another one)
+scan-shift:
+	sh scripts/scan_shift.sh
+
+scan-shift-bad:
+	sh tests/cases/scan/run.sh
+
+check-cloning:
+	openroad -exit -no_init -threads 4 scripts/check_cloning.tcl
+
+check-cloning-bad:
+	sh tests/cases/cloning/run.sh
+
+check-slvt:
+	openroad -exit -no_init -threads 4 scripts/check_slvt.tcl
+
+check-slvt-bad:
+	sh tests/cases/slvt/run.sh

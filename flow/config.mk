@@ -72,7 +72,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_DENSITY = 0.66
 export PROJECT_FLOW          = $(PROJECT_ROOT)/flow
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
-export CLONE_MAX_FANOUT = 24
+# Stitching follows cloning and adds the next flop's scan input to every
+# register, so clones take at most 23 functional loads to end at 24.
+export CLONE_MAX_FANOUT = 23
 
 # Routing
 export MIN_ROUTING_LAYER = M2
