@@ -59,10 +59,16 @@ check-floorplan:
 check-floorplan-bad:
 	sh tests/cases/floorplan/run.sh
 
+STAGE_ODB ?= $(PLACED_ODB)
+
 stage-balance:
-	ODB=$(PLACED_ODB) SDC=constraints/lobatse_tr.func.sdc OUT=build/stage_report.txt \
+	ODB=$(STAGE_ODB) SDC=constraints/lobatse_tr.func.sdc OUT=build/stage_report.txt \
 	  openroad -exit -no_init -threads 4 scripts/report_stages.tcl
 	$(PYTHON) scripts/check_stage_balance.py build/stage_report.txt
+
+# The stage-balance judge must reject an unbalanced report
+stage-balance-bad:
+	! $(PYTHON) scripts/check_stage_balance.py tests/cases/stage_balance/unbalanced.txt
 
 signoff:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)

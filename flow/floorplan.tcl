@@ -64,7 +64,8 @@ set history_width [expr {[[[lindex $history 0] getMaster] getWidth] / double($db
 set history_height [expr {[[[lindex $history 0] getMaster] getHeight] / double($dbu)}]
 set quarter [expr {($core_xmax - $core_xmin) / 4.0}]
 set channel [expr {max(4.0, min(12.0, $quarter - 2 * $history_width - 4.0))}]
-set west_column [on_grid [expr {$core_xmax - $quarter}] 0.054]
+# One grid step east, so that rounding keeps the column inside the quarter
+set west_column [on_grid [expr {$core_xmax - $quarter + 0.054}] 0.054]
 set east_column [on_grid [expr {$west_column + $history_width + $channel}] 0.054]
 set north_y [on_grid [expr {$core_ymax - $history_height}] 0.048]
 put_macro [lindex $history 0] $east_column $north_y R0 $halo

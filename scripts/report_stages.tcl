@@ -22,21 +22,41 @@ set out [open $::env(OUT) w]
 puts $out "period_ps $period"
 
 # Stage patterns
-# Stage N holds the registers named after it. The phase register closes the
-# decision path, one edge after EPS.
+# Stage N holds the registers named after it. Synthesis names a register that
+# drives a module output after that output, so those are listed by their port
+# names. The phase register closes the decision path, one edge after EPS.
+set renamed {
+  sample 7 {*u_interpolator.out_data* *u_interpolator.out_valid* *u_interpolator.out_slip*}
+  decision 5 {*u_mueller_muller.error* *u_mueller_muller.error_valid*}
+  decision 9 {*u_loop_filter.integrator*}
+  decision 10 {*u_loop_filter.eps*}
+  decision 11 {*u_phase.*}
+}
 set stages {}
 for {set stage 0} {$stage <= 7} {incr stage} {
-  lappend stages sample $stage "*sample_stage${stage}_*"
+  lappend stages sample $stage [list "*sample_stage${stage}_*"]
 }
-for {set stage 0} {$stage <= 10} {incr stage} {
-  lappend stages decision $stage "*decision_stage${stage}_*"
+for {set stage 0} {$stage <= 11} {incr stage} {
+  lappend stages decision $stage [list "*decision_stage${stage}_*"]
 }
-lappend stages decision 11 "*u_phase.*"
+set named {}
+foreach {path stage patterns} $stages {
+  foreach {renamed_path renamed_stage extra} $renamed {
+    if {$renamed_path eq $path && $renamed_stage == $stage} {
+      set patterns [concat $patterns $extra]
+    }
+  }
+  lappend named $path $stage $patterns
+}
+set stages $named
 
 # Worst path from any register into each stage
 set registers [all_registers -clock_pins]
-foreach {path stage pattern} $stages {
-  set cells [get_cells -quiet $pattern]
+foreach {path stage patterns} $stages {
+  set cells {}
+  foreach pattern $patterns {
+    set cells [concat $cells [get_cells -quiet $pattern]]
+  }
   set pins {}
   foreach cell $cells {
     set data [get_pins -quiet -of_objects $cell -filter "direction == input"]
