@@ -45,252 +45,15 @@ The unit rows add up to 76,908, and the record gives 76,990 for the whole
 netlist. Both columns are at ``BE_WIDTH`` = 8.
 
 The block is built with ``BE_WIDTH`` = 4, the even width that comes nearest
-the planned 50,000 placed cells. Halving the detector's samples saves about
-7,000 cells, which leaves about 70,000 synthesized and 80,000 placed cells.
-Both figures are estimates until the next synthesis. The count still lies far
-above the plan, about 60% over it. No width of the band-edge detector can
-close that gap, because the excess sits in the Mueller-Muller detector (four
-times its estimate), the window, the interpolator and the loop filter. Those
-units must be reviewed before the block size can be taken as planned.
-
-Stage budget
-------------
-
-We size every pipeline stage from the library at SS (0.63 V, 100 C). An RVT
-scan flop (``SDFHx1_ASAP7_75t_R``) at a load of about 3 fF takes 91 to 106 ps
-from clock to output and needs 31 to 37 ps of setup. With the 27 ps setup
-uncertainty, about 10 ps of clock derate and 5% derate on the data path, the
-logic and wire between two flops may take
-
-   (889 - 27 - 37 - 10) / 1.05 - 106 = 670 ps.
-
-A 10 x 12 multiply-add takes about 800 ps in RVT at SS, about 600 ps in LVT
-(0.75 of that) and about 500 ps in SLVT (0.62). So no RVT stage can hold a
-whole multiply-add. We cut every multiplier with its partial products in
-carry-save form at a stage register and put the carry-propagate add into the
-next stage. The specification takes the band-edge weight and the blend weight
-at the edge that loads the carry-save product, so no stage holds a whole
-product.
-
-The SRAMs have a typical view only. We derate their 218 ps access by 10% to
-240 ps, and their 50 ps setup and hold grow alike to 55 ps. A stage that
-starts at an SRAM output keeps (889 - 27 - 37 - 10) / 1.05 - 240 = about
-535 ps for logic and the wire from the macro pins, and a stage that ends at an
-SRAM input keeps (889 - 27 - 55 - 10) / 1.05 - 106 = about 650 ps. At FF the
-flop's clock-to-output is only 43 to 51 ps, short of the 55 ps hold plus the
-8 ps hold uncertainty, so each of the 716 data, mask, address and enable
-inputs of the five macros needs one or two hold buffers. These are placed just
-outside the macro halos.
-
-Sample path
------------
-
-A word accepted at edge ``t_a`` reaches the tap buffer at ``t_a + 3``. The
-word that consumes a sample issues at edge ``k``, when its taps are steered
-out of the tap buffer, and the output register loads it at ``k + 3``. Stage
-``N`` of the table is the register group named ``sample_stageN``.
-
-==============  =====  =============================================  ============
-Edge            Stage  Contents                                       Estimate
-==============  =====  =============================================  ============
-``t_a``         0      input register at the west pins                port
-``t_a + 1``     1      SRAM write at ``wptr``                         SRAM
-``t_a + 2``     2      SRAM read address                              SRAM
-``t_a + 3``     3      read word appended to the tap buffer           SRAM
-``k``           4      issue: tap steering by ``carry_j``, ``V1``     450 ps
-                       and ``V2``, tap-buffer shift by
-                       ``4 + slip``, phase register update
-``k + 1``       5      ``V1 * 1024 + V2 * M`` in carry-save form      600 ps
-``k + 2``       6      carry-propagate add to ``W``, then             600 ps
-                       ``W * M + t1 * 8192`` in carry-save form
-``k + 3``       7      last adder levels, final add, rounding and     600 ps
-                       saturation into the output register, which
-                       drives the east pins
-==============  =====  =============================================  ============
-
-The Farrow arithmetic that the first cut spread over four stages of about
-450 ps now fits into three after the issue, so each of them comes near 600 ps
-in RVT. That is within the 670 ps budget with little margin, and it leaves the
-issue stage about 25% faster than the slowest. The three Farrow stages are
-therefore the first candidates for LVT (about 450 ps), and the routed stage
-report decides.
-
-The band-edge detector follows the output register (``k_o = k + 3``), in
-stages named ``band_edge_stageN`` that load at ``k_o + N``. It is not a
-fixed-latency path, but it must meet the same stage budget.
-
-==============  ====================================================  ============
-Edge            Stage contents                                        Estimate
-==============  ====================================================  ============
-``k_o + 1``     differences ``a`` and ``b``, using the previous       300 ps
-                word's last three samples
-``k_o + 2``     products ``aI*bI`` and ``aQ*bQ`` in carry-save form   450 ps
-``k_o + 3``     signed sum per polarization                           450 ps
-``k_o + 4``     sum over both polarizations                           400 ps
-``k_o + 5``     ``E_raw`` rounded to ``s``                            300 ps
-``k_o + 6``     ``s * w`` in carry-save form, with ``w`` and the      450 ps
-                rate select as seen at this edge
-``k_o + 7``     carry-propagate add, rounding and saturation into     400 ps
-                the band-edge error register
-==============  ====================================================  ============
-
-Decision path
--------------
-
-The decision register captures ``dec_data`` at edge ``t``. The history is
-read at ``t + 1``, ``EPS`` loads at ``t + 10`` and the phase register takes it
-at its next issue edge, by ``t + 11``. Stage ``N`` is the register group
-named ``decision_stageN``, and the phase register is sample stage 4.
-
-==============  =====  =============================================  ================
-Edge            Stage  Contents                                       Figure
-==============  =====  =============================================  ================
-``t``           0      ``dec`` and ``ret`` port registers at the      port
-                       east pins
-``t + 1``       1      history read address ``hw - D``, decisions     SRAM
-                       wait for the read
-``t + 2``       2      240 ps access, decision select                 SRAM
-``t + 3``       3      products ``y * conj(d)``, ``U`` and ``C`` per  1,084 ps, placed
-                       polarization
-``t + 4``       4      carrier reference ``R' = R - (R >>> 4) + C``   450 ps
-                       (one-cycle loop)
-``t + 5``       5      ``e_X`` and ``e_Y`` from the signs of          400 ps
-                       ``R'``, ``e_mm``
-``t + 6``       6      blend product in carry-save form, with         450 ps
-                       ``wb`` as seen at this edge
-``t + 7``       7      blend resolved and rounded to ``e``            400 ps
-``t + 8``       8      ``e * kp`` and ``e * ki`` in carry-save        450 ps
-                       form, with the gains seen at this edge
-``t + 9``       9      integrator ``I' = sat(I + e * ki, 32)``        450 ps
-                       (one-cycle loop), lock counter, ``P``
-``t + 10``      10     ``EPS' = clamp(P + I')`` to                    400 ps
-                       ``+-(2**29 - 1)``
-``t + 11``      4      phase: ``ACC + j * EPS``, ``mu_j``,            450 ps
-                       ``carry_j``, ``slip`` (one-cycle loop)
-==============  =====  =============================================  ================
-
-The figures are estimates except the stage into ``t + 3``, which the placement
-trial measured at SS with placement parasitics (214 ps from clock to output
-and 870 ps of products and sums, -261.6 ps of slack). It is the worst path on
-the block and must be cut again before the decision path can be balanced.
-
-The blend is written as ``16384 * e_be + wb * (e_mm - e_be)``, which needs one
-product instead of two. Both gains are split into a signed upper byte and an
-unsigned lower byte, and the partial products meet the integrator at
-``t + 9``. The three one-cycle loops (``R``, ``I`` and ``ACC``) set the floor
-near 450 ps. The phase stage adds ``3 * EPS`` as ``EPS + 2 * EPS`` in a
-three-input adder.
-
-Stage balance
--------------
-
-On both fixed-latency paths, each internal stage's routed worst path must lie
-within 15% of the slowest stage on its path. Port stages (``t_a``, the pins
-after ``k + 3``, and ``t``) and SRAM stages (sample stages 1 to 3, decision
-stages 1 and 2) are excepted. On the sample path the Farrow stages set the
-slowest figure, as discussed above. On the decision path the stage into
-``t + 3`` fails setup today, so its recut sets the reference for every other
-stage. We never pad a fast stage to meet the rule.
-
-Window reserve and sample latency
----------------------------------
-
-The window starts when its tap buffer holds ``START_COUNT`` = 12 samples. An
-output word needs 8 of them (4 consumed and up to 4 more as taps), so the
-reserve at start is
-
-   R = 12 - 8 = 4 samples, one word.
-
-Sample 0 after a main reset is a tap only, because the first word has base 1.
-
-The SRAM read port delivers one word (four samples) per cycle, while an issue
-with a skip consumes five, so a reserve held in the SRAM could never be
-fetched in time to feed a skip. The reserve therefore lives in the tap-buffer
-registers after the SRAM read. A read is issued while the count after the edge
-is at most ``TB_READ_MAX`` = 16, so the tap buffer holds up to 20 samples, and
-up to two words wait in the SRAM.
-
-``in_ready`` stays high while the whole window content
-``W = count + 4 * (inreg + fifo + pending)`` after the edge is at most
-``W_MAX`` = 28. That limit comes from the 11-edge bound. Take a word accepted
-at edge ``t_a``, with ``W`` at most 28 after ``t_a - 1``. One of those
-samples (``tb[0]``) is already consumed and serves only as a tap, and the
-issue at ``t_a`` consumes at least three more, so at most ``W - 4`` unconsumed
-samples wait ahead of the new word, and its last sample is at most number
-``W`` in line. The output register loads three edges after an issue, so that
-sample must go out with the issue at ``t_a + 8`` at the latest. The eight
-issues from ``t_a + 1`` to ``t_a + 8`` consume at least 8 x 4 - 4 = 28
-samples, because the ``EPS`` clamp lets at most one word in any two
-consecutive words stuff. So ``W <= 28`` keeps every sample within 11 edges.
-The bound does not cover samples accepted at or before the edge at which the
-window starts, nor samples that wait through an underflow, because no word
-leaves while the window primes.
-
-The reference model runs the window alone for 1,200 cycles in each case and
-reports the worst latency after edge 100 and the smallest reserve, taken as
-the count seen at an issue less 8:
-
-``python3 model/lobatse_model.py window``
-
-===============================  ===============  =======  ================  ==========
-Case                             Latency (edges)  Reserve  ``in_ready`` low  Underflows
-===============================  ===============  =======  ================  ==========
-Steady flow                      10               8        0                 0
-One stuff                        10               5        1                 0
-Stuff in every 2nd word          11               5        112               0
-Run of 6 skips                   10               2        0                 0
-Run of 9 skips                   10               0        1                 1
-Single upstream gap              10               4        0                 0
-Gap every 9th, stuff every 2nd   11               3        26                0
-===============================  ===============  =======  ================  ==========
-
-In steady flow the reserve is 8 samples, two words. A stuff adds one sample,
-which takes the content above ``W_MAX``, so one input word is held back and
-the reserve settles at 5. It stays at or above 4 after stuff runs. Each skip
-takes one sample and each missed upstream word takes four, so the upstream
-must deliver a word in every cycle while ``in_ready`` is high. A longer net
-run of skips than the reserve underflows the window, which then re-primes.
-
-History depth
--------------
-
-The history macros have 128 words and are written at every edge, so a word
-is overwritten 128 edges after its write. A decision captured at ``t`` reads
-at ``t + 1`` the word written ``D`` edges earlier, and the Mueller-Muller
-detector also uses the word read one cycle before. With ``decision_delay``
-limited to 2 to 110, a read comes at most 110 edges after the write, which
-leaves 18 words of margin. The hold counts ``D + 2`` writes, including the one
-at the read edge, so both words used by the first valid decision were written
-after the reset or the change of ``D``. At ``D`` = 110 the hold ends after 112
-writes, within one pass of the pointer.
-
-Loop delays and settings
-------------------------
-
-Counted from the edge at which a word enters ``out_data`` to the first output
-word that its error can change, the Mueller-Muller error takes ``L + D + 15``
-edges and the band-edge error ``D + 22`` (loop analysis, section Loop
-delays). Here ``L`` is the equalizer's delay to the ``ret`` register and
-``D`` is ``decision_delay``. The band-edge error register loads at
-``k_o + 7`` and its history word is written one edge later, so the band-edge
-error stored with a returned word is ``L - 7`` edges newer than that word's
-Mueller-Muller error.
-
-The gains were chosen in closed loop with the reference model using both
-delays (loop analysis, section Gains). The vectors and the ``workload`` run
-use the blend.
-
-==================  ==========  =============================================
-Register            Value       Note
-==================  ==========  =============================================
-``BLEND``           0x0400      Mueller-Muller share of one sixteenth
-``WEIGHT``          0x8001      negative, because the band-edge error is
-                                positive when we sample late
-``KP``              10000
-``KI``              10
-``DECISION_DELAY``  32          the model's carrier-recovery delay
-``LOCK_THRESHOLD``  0x800       ``workload`` run
-==================  ==========  =============================================
+the planned 50,000 placed cells. The synthesis at 4, after the stages were
+retimed, gave 75,253 cells and 9,399 um2 of standard cells, and placement with
+setup repair gave 74,484 standard cells (placement of the retimed RTL, in the
+runs records). The retiming added prefix adders and carry-save registers that
+took back most of what the narrower detector saved. The count lies about 50%
+above the plan. No width of the band-edge detector can close that gap,
+because the excess sits in the Mueller-Muller detector (four times its
+estimate), the window, the interpolator and the loop filter. Those units must
+be reviewed before the block size can be taken as planned.
 
 Outline
 -------
@@ -298,25 +61,26 @@ Outline
 The outline is a 3:2 rectangle, long east-west, sized for 54% utilization of
 the synthesized cells and macros. With ``A`` the synthesized cell area plus
 the macro area, the core is ``A / 0.54``. The macro area is 1,311 um2
-(2 x 8.36 x 28 plus 3 x 8.36 x 33.6). The outline was fixed from the first
-trial synthesis and stays fixed while the RTL settles. The floorplan check
-holds the current netlist to 54 +- 1%.
+(2 x 8.36 x 28 plus 3 x 8.36 x 33.6). The floorplan check holds the current
+netlist to 54 +- 1%.
 
-=================================  ======================  ===========================
-Quantity                           Plan estimate           Placement trial
-=================================  ======================  ===========================
-``BE_WIDTH``                       8                       8 (now built at 4)
-Synthesized cells                  about 62,000            76,990
-Synthesized cell area              6,100 um2               9,741 um2 (outline sized
-                                                           from 9,801 um2)
-Macro area                         1,311 um2               1,311 um2 (LEF)
-Core area                          13,700 um2              20,561 um2
-Core width x height                144 x 96 um             176.688 x 116.370 um
-Die width x height                                         181.008 x 120.690 um
-Utilization at floorplan           54%                     53.8%
-Placed cells                       about 66,000            87,458
-Utilization after placement                                61.2%
-=================================  ======================  ===========================
+=================================  ======================  ===========================  ===========================
+Quantity                           Plan estimate           Placement trial              Retimed RTL (frozen outline)
+=================================  ======================  ===========================  ===========================
+``BE_WIDTH``                       8                       8                            4
+Synthesized cells                  about 62,000            76,990                       75,253
+Synthesized cell area              6,100 um2               9,741 um2                    9,399 um2
+Macro area                         1,311 um2               1,311 um2 (LEF)              1,311 um2 (LEF)
+Core area                          13,700 um2              20,561 um2                   19,816 um2
+Core width x height                144 x 96 um             176.688 x 116.370 um         173.502 x 114.210 um
+Die width x height                                         181.008 x 120.690 um         177.822 x 118.530 um
+Utilization at floorplan           54%                     53.8%                        54.05%
+Placed standard cells              about 66,000            87,458                       74,484
+Utilization after placement                                61.2%                        57.1%
+=================================  ======================  ===========================  ===========================
+
+The outline in the last column is fixed from the synthesis at ``BE_WIDTH`` =
+4, as the comment in the flow configuration derives it.
 
 Floorplan
 ---------

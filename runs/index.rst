@@ -9,6 +9,8 @@ estimated from placement. Hold is at SS as well until the clock tree exists.
 Run                    Stage      Commit       WNS ps      TNS ns      Hold ps   Overf  DRC               Cell area um2
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 placement_trial        placed     (ae2e1a2)    -261.6      -116.9      +4.5      n/a    not routed        11,265 + 1,311 macros
+placement_retimed      placed     b835a79      -129.2      -4.15       +4.3      n/a    not routed        9,997 + 1,311 macros
+  after repair         repaired   b835a79      -3.0        -0.007      +14.1     n/a    not routed        10,010 + 1,311 macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -19,3 +21,5 @@ Records
 
 * ``placement_trial.rst``: first synthesis and placement, outline, cells by
   unit and the first timing picture.
+* ``placement_retimed.rst``: the retimed RTL at ``BE_WIDTH`` = 4, the outline
+  fixed from it, and placed setup met at SS after repair.
