@@ -11,7 +11,7 @@ import tempfile
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lobatse_model import Bench, SignalSource  # noqa: E402
+from lobatse_model import Bench, SignalSource, pack_samples  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 COMMAND = "python3 model/make_vectors.py"
@@ -83,6 +83,23 @@ def new_bench(seed, cycles, offset=0.1, ppm=0.0, **options):
     return bench
 
 
+# Full-scale words for the interpolator. In the pattern 127, -128, -128, 127 the
+# parabola through the two middle samples overshoots -128 at every non-zero mu,
+# and the same pattern two samples later overshoots +127. The Q samples carry
+# the complement. We move the pattern by one sample every five words, so every
+# lane sees both overshoots and, while mu sweeps, the long carry chains in W.
+FULL_SCALE = (127, -128, -128, 127)
+
+
+def full_scale(bench, first, count):
+    for index in range(first, first + count):
+        lanes = []
+        for sample in range(8):
+            real = FULL_SCALE[(sample + index // 5) % 4]
+            lanes.append((real, ~real))
+        bench.upstream.words[index] = pack_samples(lanes, 8)
+
+
 def set_delay(bench, line, delay):
     def action(target):
         target.carrier.delay = delay
@@ -119,6 +136,7 @@ def run_slips():
         bench.axi.add(until(line), write(FREQ_OFFSET, value))
         if value == 0:
             bench.axi.add(*read_counters())
+    full_scale(bench, 1510, 260)
     bench.axi.add(until(1500), write(FREQ_OFFSET, 2**24), until(1700), write(FREQ_OFFSET, -(2**24)))
     bench.axi.add(until(1900), write(FREQ_OFFSET, 0))
     bench.axi.add(*read_counters(), *read_all())
