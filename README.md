@@ -22,9 +22,10 @@ routing, GDS and the whole `signoff` run have not been made yet, and the
 design is about 50% above its planned size. Every open item stands in
 `signoff/pending`.
 
-Figures come from commit b835a79: the bench, mutants and coverage from
-`signoff`, the layout figures from the run recorded in
-`runs/placement_retimed.rst`.
+Figures come from commit b835a79 unless a row says otherwise: the bench and
+coverage from `signoff`, the layout figures from the run recorded in
+`runs/placement_retimed.rst`. Later commits changed only stimulus and
+documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,7 +42,7 @@ Figures come from commit b835a79: the bench, mutants and coverage from
 | Scan | 15 + 1 chains | 16 chains, 6,714 of 6,714 flops, shift passes | placement_retimed |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; survivors in doc/verification.rst | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at 8208f43; survivors in doc/verification.rst | signoff mutants |
 | Coverage | 90% lines and branches | 97.5% lines, 93.7% branches | signoff coverage |
 
 The block is flat, so flat timing across a hierarchy does not apply.
