@@ -1,6 +1,6 @@
 #!/bin/sh
 # The floorplan check must reject a macro turned R90 and a config with M8 on top
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 results=${RESULTS:-$root/build/flow/results/asap7/lobatse_tr/base}
 placed=${PLACED:-$results/3_3_place_gp.odb}
 synth=$results/1_synth.odb
