@@ -38,7 +38,7 @@ documents.
 | Outline | 3:2, 54% starting utilization | 177.822 x 118.530 um, 54.05% | placement_retimed |
 | SLVT share | at most 25% | 11.6% after placement | placement_retimed |
 | Stage balance | within 15% of the slowest stage | within 5.3% placed and repaired; routed not run | placement_retimed |
-| Cloning | no register over 24 loads after routing | 25 at placement, flow since fixed; routed not run | placement_retimed |
+| Cloning | no register over 24 loads after routing | 24 at global placement (CI at a0c8691); routed not run | CI |
 | Scan | 15 + 1 chains | 16 chains, 6,714 of 6,714 flops, shift passes | placement_retimed |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
