@@ -17,9 +17,10 @@ five SRAM macros, and the chip places sixteen copies.
 The block is **not signed off**. The RTL is complete at full size
 (`BE_WIDTH` = 4) and passes its testbench, mutants and coverage. The flow has
 reached placement with setup repair, where setup at SS is within 3 ps of the
-889 ps period with estimated parasitics and ideal clocks. The clock tree,
-routing, GDS and the whole `signoff` run have not been made yet, and the
-design is about 50% above its planned size. Every open item stands in
+889 ps period with estimated parasitics and ideal clocks. A first clock-tree
+run (`runs/cts_trial.rst`) met setup and hold at SS and FF with placement
+parasitics. Routing, GDS and the whole `signoff` run have not been made yet,
+and the design is about 50% above its planned size. Every open item stands in
 `signoff/pending`.
 
 Figures come from commit b835a79 unless a row says otherwise: the bench and
@@ -33,7 +34,7 @@ documents.
 | Sample latency | at most 11 cycles | 11, asserted by the testbench at every fill | bench runs slips, backpressure |
 | Decision latency | at most 14 cycles | 11 edges to the phase register, 15 edges to `out_data` against 17 | specification, bench run decision |
 | Setup at SS (889 ps, 27 ps uncertainty, 5% OCV) | no violation | -3.0 ps after placement repair, ideal clocks | placement_retimed |
-| Hold at FF | no violation | not run (no clock tree) | |
+| Hold at FF | no violation | +9.9 ps after the clock tree, placement parasitics (estimate) | cts_trial |
 | Size | about 50,000 placed cells | 74,484 placed, 75,253 synthesized | placement_retimed |
 | Outline | 3:2, 54% starting utilization | 177.822 x 118.530 um, 54.05% | placement_retimed |
 | SLVT share | at most 25% | 11.6% after placement | placement_retimed |
