@@ -4,8 +4,7 @@ Clock tree trial
 This run built the clock trees on the repaired placement of the retimed RTL
 (``placement_retimed.rst``) and repaired setup and hold at SS and FF with
 placement parasitics. It decided how the two clock trees are balanced. Global
-routing was started after it and had not finished when the record was
-written.
+routing then ran on the result with eight threads and no overflow.
 
 .. code-block:: text
 
@@ -50,13 +49,33 @@ No SLVT cell is in either tree. Setup repair changed 502 cells (481 of them
 threshold swaps), and hold repair added 4,454 buffers for 1,739 endpoints, so
 the cell area grew to 12,014 um2 and utilization to 61%.
 
+Global route
+------------
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              507196        235685           46.47%             0 /  0 /  0
+    M3              679202        243761           35.89%             0 /  0 /  0
+    M4              522500         89511           17.13%             0 /  0 /  0
+    M5              515829         47842            9.27%             0 /  0 /  0
+    M6              342800         17477            5.10%             0 /  0 /  0
+    M7              365162          2076            0.57%             0 /  0 /  0
+    Total          2932689        636352           21.70%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 493129 um
+
+The largest net has 6,768 pins, which is the unbuffered ``scan_en``. The
+antenna step that follows global routing was still running when the record
+was written (the platform has no diode cell), so timing with global-route
+parasitics was not reported.
+
 What failed or was not checked
 ------------------------------
 
 The unbuffered ``scan_en`` net still shows about 83 ns of slew at the scan
 enable pins, which is among 6,769 slew violations that repair has not touched
 because case analysis holds the net constant in the functional mode. It must be
-buffered before routing. Global routing, routed parasitics, the shift mode and
-every sign-off check were not run. The figures above rest on placement
+buffered before detailed routing. Timing with global-route parasitics,
+detailed routing, the shift mode and every sign-off check were not run. The figures above rest on placement
 parasitics and on SRAM views that are typical-only, derated by 10%, so they
 are estimates.

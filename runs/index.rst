@@ -11,7 +11,7 @@ Run                    Stage      Commit       WNS ps      TNS ns      Hold ps  
 placement_trial        placed     (ae2e1a2)    -261.6      -116.9      +4.5      n/a    not routed        11,265 + 1,311 macros
 placement_retimed      placed     b835a79      -129.2      -4.15       +4.3      n/a    not routed        9,997 + 1,311 macros
   after repair         repaired   b835a79      -3.0        -0.007      +14.1     n/a    not routed        10,010 + 1,311 macros
-cts_trial              clock tree b835a79      0.0         0.0         +9.9 FF   n/a    not routed        12,014 with macros
+cts_trial              global rt  b835a79      0.0         0.0         +9.9 FF   0      not routed        12,014 with macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
