@@ -19,7 +19,7 @@ The block is **not signed off**. The RTL is complete at full size
 reached placement with setup repair, where setup at SS is within 3 ps of the
 889 ps period with estimated parasitics and ideal clocks. A first clock-tree
 run (`runs/cts_trial.rst`) met setup and hold at SS and FF with placement
-parasitics. Routing, GDS and the whole `signoff` run have not been made yet,
+parasitics, and its global route has no overflow. Detailed routing, GDS and the whole `signoff` run have not been made yet,
 and the design is about 50% above its planned size. Every open item stands in
 `signoff/pending`.
 
