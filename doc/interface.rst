@@ -34,13 +34,13 @@ Port                   Dir  Width  Edge    Clock       Delay ps  Meaning
 ``s_axi_aresetn``      in   1      north   (async)     --        AXI reset, active low
 ``s_axi_aw*``          in   12+1   north   axi_clk     710       ``awaddr``, ``awvalid``
 ``s_axi_awready``      out  1      north   axi_clk     710
-``s_axi_w*``           in   32+4+1 north   axi_clk     710       ``wdata``, ``wstrb``, ``wvalid``
+``s_axi_w*``           in   37     north   axi_clk     710       ``wdata``, ``wstrb``, ``wvalid``
 ``s_axi_wready``       out  1      north   axi_clk     710
 ``s_axi_b*``           out  2+1    north   axi_clk     710       ``bresp``, ``bvalid``
 ``s_axi_bready``       in   1      north   axi_clk     710
 ``s_axi_ar*``          in   12+1   north   axi_clk     710       ``araddr``, ``arvalid``
 ``s_axi_arready``      out  1      north   axi_clk     710
-``s_axi_r*``           out  32+2+1 north   axi_clk     710       ``rdata``, ``rresp``, ``rvalid``
+``s_axi_r*``           out  35     north   axi_clk     710       ``rdata``, ``rresp``, ``rvalid``
 ``s_axi_rready``       in   1      north   axi_clk     710
 ``scan_en``            in   1      south   clk         4000      shift enable (``shift`` mode)
 ``test_mode``          in   1      south   --          --        bypasses the reset synchronizers
