@@ -13,7 +13,7 @@ PYTHON ?= python3
 include flow/flow.mk
 
 .PHONY: placed-checks ci bench-ci bench mutants coverage vectors vectors-check four-state place-ci early check-floorplan \
-        check-floorplan-bad stage-balance signoff clean
+        check-floorplan-bad stage-balance signoff signoff-run routed-checks clean
 
 # CI: sources, bench and mutants, then the flow through global placement
 ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad placed-checks
@@ -62,7 +62,7 @@ check-floorplan-bad:
 STAGE_ODB ?= $(PLACED_ODB)
 
 stage-balance:
-	ODB=$(STAGE_ODB) SDC=constraints/lobatse_tr.func.sdc OUT=build/stage_report.txt \
+	ODB=$(STAGE_ODB) SPEF=$(SPEF) SDC=constraints/lobatse_tr.func.sdc OUT=build/stage_report.txt \
 	  openroad -exit -no_init -threads 4 scripts/report_stages.tcl
 	$(PYTHON) scripts/check_stage_balance.py build/stage_report.txt
 
@@ -70,8 +70,25 @@ stage-balance:
 stage-balance-bad:
 	! $(PYTHON) scripts/check_stage_balance.py tests/cases/stage_balance/unbalanced.txt
 
+# The whole build, RTL to GDS, then sign-off and the checks of our own on the
+# final database. Each part runs even when the one before it fails, and make
+# reports the failures at the end.
+FLOW_CORES ?= 8
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_SPEF ?= build/signoff/lobatse_tr/parasitics/slow.spef
+
 signoff:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
+	$(MAKE) -f flow/flow.mk layout NUM_CORES=$(FLOW_CORES)
+	$(MAKE) -k signoff-run routed-checks
+
+signoff-run:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --record
+
+# Scan shift, cloning, SLVT share, floorplan and stage balance on the final database
+routed-checks:
+	$(MAKE) -k scan-shift check-cloning check-slvt ODB=$(FINAL_ODB)
+	ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	$(MAKE) stage-balance STAGE_ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)
 
 clean:
 	rm -rf build/flow build/signoff build/four_state

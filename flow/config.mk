@@ -12,7 +12,8 @@ export NUM_CORES ?= 4
 
 # Design
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE      = $(PROJECT_ROOT)/constraints/lobatse_tr.func.sdc
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/lobatse_tr.flow.sdc
+export FLOW_SDC      = $(SDC_FILE)
 
 # SRAM macros, read in place from the platform
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
@@ -79,6 +80,23 @@ export CLONE_MAX_FANOUT = 23
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tree uses RVT buffers only (cts.tcl bars SLVT while it is built).
+# Timing repair runs in post_cts.tcl, after the SDC has been read again with
+# the tree in place, so the flow's own repair after the tree is skipped.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+# The kit's technology LEF carries no antenna rules and the platform has no
+# diode cell, so antenna repair has nothing to measure against and is skipped.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # Timing repair
 export HOLD_SLACK_MARGIN  = 10

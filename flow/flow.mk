@@ -1,4 +1,4 @@
-# Lobatse-TR physical flow through placement: make -f flow/flow.mk synth floorplan place
+# Lobatse-TR physical flow, RTL to GDS: make -f flow/flow.mk layout (or stage by stage)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
@@ -14,7 +14,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan global-place place place-repair
+RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/base
+
+.PHONY: synth floorplan global-place place place-repair cts grt route finish gds layout
 
 synth:
 	$(ORFS) synth
@@ -23,12 +25,40 @@ floorplan:
 	$(ORFS) floorplan
 
 global-place:
-	$(ORFS) $(FLOW_WORK)/results/asap7/lobatse_tr/base/3_3_place_gp.odb
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place:
 	$(ORFS) place
 
-# Setup repair on the placed database, as a trial of the slack that repair
-# can recover before the clock tree
+# Setup repair on the placed database. The clock tree starts from it, so it
+# takes the place of 3_place.odb.
 place-repair:
 	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+# The stages after placement run by their step names, so that each one starts
+# from the database that the stage before it saved, whatever the files' dates.
+# Repair after the tree and after global route works on the worst 10% of the
+# failing endpoints in each round, which met setup in the clock-tree trial in
+# under an hour; placement repair works on all of them.
+BACKEND = $(ORFS) TNS_END_PERCENT=10
+
+cts:
+	$(BACKEND) do-cts
+
+grt:
+	$(BACKEND) do-5_1_grt
+
+route:
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish:
+	$(BACKEND) do-finish
+
+gds:
+	$(BACKEND) do-gds
+
+# RTL to GDS, each stage saving its database under $(RESULTS)
+layout:
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+	  synth floorplan place place-repair cts grt route finish gds

@@ -5,4 +5,4 @@
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-source $::env(FUNC_SDC)
+source $::env(FLOW_SDC)

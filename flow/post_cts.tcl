@@ -39,9 +39,9 @@ foreach entry $::sram_clock_pins {
 # Constraints with the tree in place
 # The SDC takes its port budgets from the mean register latency once
 # ::clock_tree_built is set. SDC_FILE is no longer defined at this stage, so
-# the path comes in FUNC_SDC.
+# the path comes in FLOW_SDC.
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -94,7 +94,7 @@ detailed_placement
 puts "post_cts.tcl: axi_clk [sta::format_time [expr {$clk_latency - [mean_register_latency axi_clk]}] 1] ps short of clk after balance"
 
 # Port budgets again, now against the balanced trees
-source $::env(FUNC_SDC)
+source $::env(FLOW_SDC)
 report_corner_slack "post_cts.tcl before repair"
 
 # Timing repair

@@ -1,0 +1,11 @@
+# Lobatse-TR constraints for the physical flow (ps, fF)
+
+# The functional constraints, with scan_en left free. Repair then buffers the
+# scan enable net, which reaches every scan flop and clock gate, and the scan
+# shift paths (each flop's output into the next flop's scan input) get hold
+# repair at both corners, which the shift mode needs. Sign-off holds scan_en
+# by case analysis in each mode (lobatse_tr.func.sdc, lobatse_tr.shift.sdc).
+# The flow copies this file into its results, so the functional constraints
+# are found through PROJECT_FLOW.
+source [file join $::env(PROJECT_FLOW) .. constraints lobatse_tr.func.sdc]
+unset_case_analysis [get_ports scan_en]

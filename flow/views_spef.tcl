@@ -1,0 +1,8 @@
+# Parasitics of the routed block
+
+read_db $::env(ODB)
+
+# The platform's rules hold a single process corner
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT)
