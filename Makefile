@@ -11,12 +11,13 @@ PYTHON ?= python3
 .DEFAULT_GOAL := bench
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: placed-checks ci bench-ci bench mutants coverage vectors vectors-check four-state place-ci early check-floorplan \
         check-floorplan-bad stage-balance signoff signoff-run routed-checks clean
 
-# CI: sources, bench and mutants, then the flow through global placement
-ci: bench-ci vectors-check four-state place-ci early check-floorplan check-floorplan-bad placed-checks
+# CI: sources, bench, mutants and coverage, then the flow through global placement
+ci: bench-ci coverage vectors-check four-state place-ci early check-floorplan check-floorplan-bad placed-checks
 
 # Scan shift, cloning and SLVT share on the globally placed database
 placed-checks:

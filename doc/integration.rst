@@ -19,17 +19,25 @@ after the top module, ``lobatse_tr``.
 View               Content                                           Corners or modes
 =================  ================================================  ===================
 GDS                full layout of the routed block                   --
-LEF abstract       outline, pins, obstructions on M1 to M7, M9       --
-                   supply pins
-Liberty            timing model of the ports                         SS, FF
-Netlist            Verilog netlist of the routed block               --
-SPEF               extracted parasitics of the routed block          SS, FF
-SDC                clocks, port budgets and exceptions               ``func``, ``shift``
+LEF abstract       outline, pins, obstructions (M8 and M9 blocked    --
+                   over the whole block), M9 supply pins
+Liberty            timing model of the ports, no supply pins         SS, FF
+Netlist            Verilog netlist, with and without supply pins     --
+SPEF               extracted parasitics of the routed block          one RC corner
+SDC                clocks, port budgets and exceptions               ``func``
 =================  ================================================  ===================
 
-The SRAMs have a typical view only, which we derate by 10% at SS. Every
-Liberty figure that passes through a macro therefore rests on that derated
-model and is an estimate.
+``make views`` writes them to ``build/views``. Each Liberty file comes from an
+OpenROAD session with that corner alone, because with both corners loaded the
+fast view took the slow corner's clock-to-output. The views are written from
+the functional constraints without ``set_driving_cell``, since the timing
+model would otherwise add the clock port's driver to every arc. The platform's
+extraction rules hold one RC corner, so both timing views read one SPEF.
+
+The SRAMs have a typical view only. Our timing derates it by 10% both ways,
+but OpenSTA leaves the derates out when it writes a timing model, so the
+Liberty figures carry neither that SRAM derate nor the 5% OCV, and the chip
+should keep its own OCV margin on these arcs.
 
 Clocks at the boundary
 ----------------------

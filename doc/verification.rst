@@ -91,7 +91,8 @@ Run                What it covers
 ``registers``      reads and writes meeting on one address, strobes, clamps of
                    ``decision_delay`` (0, 1, 111) and of the blend weight,
                    unmapped addresses, a frequency-offset write against an
-                   integrator update (R8)
+                   integrator update (R8), then the lock threshold edge
+                   (see below)
 ``delay``          ``decision_delay`` changed while running, runs at 2 and 110
                    (R3, R8)
 ``decision``       decision-path latency at the ports from zero phase (the
@@ -109,23 +110,91 @@ Assertions in the testbench, independent of the vectors:
 * ``out_slip`` never has both bits set, and is zero without ``out_valid``;
 * ``pt_out`` equals ``pt_in`` two cycles earlier.
 
-Mutants that survive
---------------------
+Lock threshold edge
+-------------------
 
-The mutants check passes at 29 of 30 over all modules and 18 of 20 in control
-logic. Three mutants survive, and each has been looked at:
+The last 1300 cycles of ``registers`` begin with writes without byte 0 to
+``CONTROL``, ``RATE_SELECT`` and ``DECISION_DELAY``, which must leave them
+unchanged, and then test the lock compare right at its threshold. ``kp`` and
+``ki`` are set to zero, so the phase holds, and the blend and weight 0 are set
+to zero, so every valid error is zero and the lock bit sets. Weight 0 is
+written to 0x4000 for six cycles, which lets six band-edge errors through, the
+largest with ``|e|`` = 306, against a lock threshold of 305. The lock bit must
+drop and return 256 valid errors later, and ``STATUS`` is read every 20
+cycles. The generator stops with an error if the lock bit does not drop and
+return in these reads.
 
-=======================================  ==========================================================
-Mutant                                   Status
-=======================================  ==========================================================
-``lobatse_window.sv``, bit 4 of          Changes only whether a word is read at an edge with no
-``updated_count`` stuck at 0 in the      issue while the tap buffer holds 17 to 19 samples, which
-read compare                             happens only at a window restart. No run shows a changed
-                                         output. We believe it equivalent, but no search of the
-                                         model has proved it yet.
-``lobatse_history.sv``, band-edge        Writes the band-edge history during a main reset. The
-history ``write_enable`` stuck at 1      hold lets a read through only for words written after
-                                         the reset, so no port can observe it.
-``lobatse_prefix_adder.sv``, a carry     Not analysed yet. It needs an error magnitude pattern
-node of the lock threshold compare       that sets that carry node, which the runs do not reach.
-=======================================  ==========================================================
+The values are chosen for the compare, which adds ``~|e|`` and the threshold.
+With a threshold of the form 4k + 1 and ``|e|`` one above it, bit 0 generates
+a carry that bit 1 must stop while bits 2 to 16 would pass it on.
+
+Mutants
+-------
+
+The mutants check (``make mutants``) draws 30 mutants over all modules and 20
+in control logic, and needs 26 and 14 of them caught. With the runs above it
+passes at 29 of 30 and 19 of 20, in about 5.5 to 6.5 minutes at three jobs.
+A surviving mutant is answered with a better test, or with a proof if no port
+can observe it. The RTL and the draw are never changed to remove one.
+
+=====================================  ==============================================================
+Mutant                                 Result
+=====================================  ==============================================================
+``lobatse_prefix_adder.sv``, lock      Caught by ``registers``. The mutant drops bit 1 from the
+threshold compare, propagate of bit 1  level-1 propagate of bits 2 and 1, so it passes the carry of
+stuck at 1 in the level-1 term of      bit 0 through a bit 1 that kills it. It then counts
+bit 2                                  ``|e|`` = threshold + 1 as below a threshold of the form
+                                       4k + 1. At the lock threshold edge it keeps the lock bit
+                                       high, and 260 fields of ``registers`` differ from the vectors.
+``lobatse_window.sv``, bit 4 of        Survives, not proved. It can act only at the edge at which
+``updated_count`` stuck at 0 in the    the window restarts after an underflow with 13 to 15 samples
+read compare of the no-issue case      and a read pending, where the count after the edge is 17 to
+                                       19. The mutant then issues the next read one edge early. The
+                                       original issues it at the next edge, the first issue, and
+                                       one edge later the count, the pending read, the FIFO level
+                                       and the read pointer agree again, and
+                                       ``in_ready`` sees the same total at every edge. Tap-buffer
+                                       entries above the count still differ, but the interpolator
+                                       loads its taps only at an issue, when entries 0 to 7 lie below
+                                       the count. We expect no port to change, but no proof was run.
+``lobatse_history.sv``, band-edge      Survives, not proved. It writes the band-edge macro during a
+history ``write_enable`` stuck at 1    main reset, at the pointer held at the first reset edge and
+                                       then at address 0. A read counts only after D + 2 writes
+                                       since the reset, so every word that counts was written after
+                                       it, and the loop filter takes the band-edge word only while
+                                       ``history_fresh`` is set. ``tests/formal/run.sh`` compares the
+                                       history with a mutated copy by k-induction over 114 cycles,
+                                       from any state with a reset in the first cycle and the delay
+                                       within 2 to 110. It asserts that ``history_fresh`` is equal
+                                       and that, while it is set, one bit of the band-edge word is
+                                       equal. The proof passed for bit 16, the valid bit, and for
+                                       bit 0, each in 30 minutes. Bits 1 to 15 were not run, so the
+                                       mutant is not proved. With the enable stuck at 0 instead,
+                                       which the bench catches, the proof fails at step 6.
+=====================================  ==============================================================
+
+Before the lock threshold edge, no run placed an error next to the threshold,
+so the compare was tested only far from it. The lock bit is still seen only
+through ``STATUS`` reads, every 20 cycles in that phase. The two survivors lie
+in logic that no port check can reach, and for them we have the reasoning
+above rather than a test.
+
+Coverage
+--------
+
+The coverage check (``make coverage``, part of CI) counts the lines and
+branches of the RTL that the ten runs reach, and needs 90% of each. It takes
+about 65 to 80 s at three jobs.
+
+===========  =======  =========
+Measure      Reached  Share
+===========  =======  =========
+Lines        552/566  97.5%
+Branches     182/191  95.3%
+===========  =======  =========
+
+There are no exclusions and no ``coverage_off`` pragmas. Six points in
+constant functions, or in code that parameters switch off, are not counted.
+The branches not reached are the saturation arms of the band-edge weighting,
+the Mueller-Muller error sum and the integrator, the upper clamp of ``EPS``,
+and ``test_mode`` in both reset synchronizers, which the testbench holds low.

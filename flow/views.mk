@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: make views (FLOW_RESULTS= and VIEWS_DIR= name other folders)
+# Hand-off views of the routed block (make views, FLOW_RESULTS= and VIEWS_DIR= for other folders)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_RESULTS ?= build/flow/results/asap7/lobatse_tr/base
@@ -6,11 +6,12 @@ VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
 
 VIEWS = $(addprefix $(VIEWS_DIR)/lobatse_tr,.gds .lef .v .pg.v .spef _slow.lib _fast.lib .sdc)
-
-FUNC_SDC = $(PROJECT_ROOT)/constraints/lobatse_tr.func.sdc
+VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
+VIEWS_SPEF = $(VIEWS_DIR)/lobatse_tr.spef
+VIEWS_FUNC_SDC = $(PROJECT_ROOT)/constraints/lobatse_tr.func.sdc
 VIEWS_SDC = $(PROJECT_ROOT)/constraints/lobatse_tr.views.sdc
-SIGNOFF_SDC = /opt/signoff/sdc.tcl
-RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_ARRIVAL_TCL = /opt/signoff/sdc.tcl
+VIEWS_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Liberty lists of each corner, as the flow sets them
 flow_setting = $(or $(filter-out $(1):,$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
@@ -48,28 +49,28 @@ $(VIEWS_DIR)/lobatse_tr.gds: $(FLOW_RESULTS)/6_final.gds | $(VIEWS_DIR)/logs
 	@cp $< $@.partial && cmp -s $< $@.partial || { echo "views: copying $< failed" >&2; exit 1; }
 	@mv -f $@.partial $@
 
-$(VIEWS_DIR)/lobatse_tr.lef: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/views_lef.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/lobatse_tr.lef: $(VIEWS_ODB) $(PROJECT_ROOT)/flow/views_lef.tcl | $(VIEWS_DIR)/logs
 	$(call views_session,ODB=$(abspath $<),lef,^MACRO lobatse_tr)
 
-$(VIEWS_DIR)/lobatse_tr.v: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/views_netlist.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/lobatse_tr.v: $(VIEWS_ODB) $(PROJECT_ROOT)/flow/views_netlist.tcl | $(VIEWS_DIR)/logs
 	$(call views_session,ODB=$(abspath $<) POWER_PINS=0,netlist,^module lobatse_tr)
 
-$(VIEWS_DIR)/lobatse_tr.pg.v: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/views_netlist.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/lobatse_tr.pg.v: $(VIEWS_ODB) $(PROJECT_ROOT)/flow/views_netlist.tcl | $(VIEWS_DIR)/logs
 	$(call views_session,ODB=$(abspath $<) POWER_PINS=1,netlist,^module lobatse_tr)
 
 # The platform's rules have a single corner, so both timing views read one SPEF
-$(VIEWS_DIR)/lobatse_tr.spef: $(FLOW_RESULTS)/6_final.odb $(RCX_RULES) $(PROJECT_ROOT)/flow/views_spef.tcl | $(VIEWS_DIR)/logs
-	$(call views_session,ODB=$(abspath $<) RCX_RULES=$(RCX_RULES),spef,^\*D_NET)
+$(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_RCX_RULES) $(PROJECT_ROOT)/flow/views_spef.tcl | $(VIEWS_DIR)/logs
+	$(call views_session,ODB=$(abspath $<) RCX_RULES=$(VIEWS_RCX_RULES),spef,^\*D_NET)
 
 # Each corner in a session of its own. With both corners loaded, the fast view
 # took the slow corner's clock-to-output and would hide hold misses at the top.
 $(VIEWS_DIR)/lobatse_tr_slow.lib $(VIEWS_DIR)/lobatse_tr_fast.lib: $(VIEWS_DIR)/lobatse_tr_%.lib: \
-  $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/lobatse_tr.spef $(VIEWS_SDC) $(FUNC_SDC) $(SIGNOFF_SDC) \
+  $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_SDC) $(VIEWS_ARRIVAL_TCL) \
   $(PROJECT_ROOT)/flow/views_liberty.tcl | $(VIEWS_DIR)/logs
-	$(call views_session,ODB=$(abspath $<) SPEF=$(abspath $(VIEWS_DIR)/lobatse_tr.spef) \
-	  CORNER=$* LIB_FILES='$(libraries_$*)' VIEWS_SDC=$(VIEWS_SDC),liberty,timing_type : rising_edge)
+	$(call views_session,ODB=$(abspath $<) SPEF=$(abspath $(VIEWS_SPEF)) CORNER=$* \
+	  LIB_FILES='$(libraries_$*)' VIEWS_SDC=$(VIEWS_SDC),liberty,timing_type : rising_edge)
 
-$(VIEWS_DIR)/lobatse_tr.sdc: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/lobatse_tr.spef $(FUNC_SDC) \
-  $(SIGNOFF_SDC) $(PROJECT_ROOT)/flow/views_sdc.tcl | $(VIEWS_DIR)/logs
-	$(call views_session,ODB=$(abspath $<) SPEF=$(abspath $(VIEWS_DIR)/lobatse_tr.spef) \
-	  SLOW_LIB_FILES='$(libraries_slow)' FAST_LIB_FILES='$(libraries_fast)' FUNC_SDC=$(FUNC_SDC),sdc,^create_clock)
+$(VIEWS_DIR)/lobatse_tr.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_FUNC_SDC) $(VIEWS_ARRIVAL_TCL) \
+  $(PROJECT_ROOT)/flow/views_sdc.tcl | $(VIEWS_DIR)/logs
+	$(call views_session,ODB=$(abspath $<) SPEF=$(abspath $(VIEWS_SPEF)) SLOW_LIB_FILES='$(libraries_slow)' \
+	  FAST_LIB_FILES='$(libraries_fast)' FUNC_SDC=$(VIEWS_FUNC_SDC),sdc,^create_clock)

@@ -10,8 +10,6 @@ report_parasitic_annotation
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-
-report_checks -path_delay min_max -format end -group_path_count 3
 report_worst_slack -max
 report_worst_slack -min
 

@@ -239,8 +239,8 @@ def run_axi_reset():
 
 
 def run_registers():
-    cycles = 2400
-    bench = new_bench(108, cycles, offset=0.05)
+    cycles = 3600
+    bench = new_bench(108, LOCK_FIRST, offset=0.05)
     bench.axi.add(*read_all())
     bench.axi.add(*loop_setup())
     for index in range(16):
@@ -280,8 +280,47 @@ def run_registers():
     bench.axi.add(write(KI, 5), write(KI, 6), read(KI), read(KI), write(KP, 7000), read(KP))
     bench.axi.add(("both", KI, LOOP_KI, 0xF, KP), ("wait", 0))
     bench.axi.add(until(2000), *read_counters(), *read_all())
+
+    # Writes without byte 0 leave the one-byte registers as they are
+    bench.axi.add(until(2300), write(CONTROL, 0, 0xE), write(RATE_SELECT, 0xF, 0x2), write(DECISION_DELAY, 0x7F, 0xC))
+    bench.axi.add(read(CONTROL), read(RATE_SELECT), read(DECISION_DELAY))
+
+    lock_edge(bench, cycles)
     bench.run(cycles)
+    check_lock_edge(bench)
     return bench
+
+
+# Lock threshold edge
+# With kp and ki at zero the phase holds, and with the blend at zero and weight 0
+# cleared every valid error is zero, so the lock counter fills. Weight 0 is then
+# set for a few cycles, which lets six band-edge errors through with |e| up to
+# 306. The threshold is set one below that peak, and 305 has the form 4k + 1, so
+# ~|e| + threshold generates a carry at bit 0 that bit 1 must stop while bits 2
+# to 16 would pass it on. The lock bit must drop for 256 errors.
+LOCK_FIRST = 2400
+LOCK_THRESHOLD_EDGE = 305
+LOCK_OPEN = 3000
+LOCK_CLOSE = 3006
+
+
+def lock_edge(bench, cycles, threshold=LOCK_THRESHOLD_EDGE):
+    source = SignalSource(208, offset=-0.4)
+    bench.upstream.words[LOCK_FIRST:] = source.words(cycles - LOCK_FIRST + 64)
+    bench.axi.add(until(LOCK_FIRST), write(KP, 0), write(KI, 0), write(BLEND, 0), write(weight(0), 0))
+    bench.axi.add(write(FREQ_OFFSET, 0), write(LOCK_THRESHOLD, threshold))
+    for line in range(LOCK_FIRST + 40, cycles - 20, 20):
+        if line == LOCK_OPEN:
+            bench.axi.add(until(LOCK_OPEN), write(weight(0), 0x4000), until(LOCK_CLOSE), write(weight(0), 0))
+        bench.axi.add(until(line), read(STATUS))
+
+
+def check_lock_edge(bench):
+    lock = [(line, data & 1) for line, address, data in bench.axi.reads if address == STATUS and line > LOCK_FIRST]
+    before = [bit for line, bit in lock if line < LOCK_OPEN]
+    after = [bit for line, bit in lock if line > LOCK_OPEN]
+    if not before or before[-1] != 1 or 0 not in after or after[-1] != 1:
+        raise RuntimeError("run registers: the lock bit does not drop and return around the threshold edge")
 
 
 def run_delay():

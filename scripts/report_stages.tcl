@@ -10,8 +10,13 @@ foreach lib [glob $platform/lib/NLDM/fakeregfile_*.lib] {
 }
 read_db $::env(ODB)
 source $platform/setRC.tcl
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement

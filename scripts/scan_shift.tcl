@@ -11,7 +11,7 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# SI pins and ports reached from a net through buffers and inverters
+# SI pins and ports reached from a net through buffers, delay cells and inverters
 proc successors {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -24,7 +24,7 @@ proc successors {net depth} {
     set inst [$iterm getInst]
     if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$depth > 0 && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set below [[$inst findITerm Y] getNet]
       if {$below ne "NULL"} {
         lappend found {*}[successors $below [expr {$depth - 1}]]

@@ -2,10 +2,13 @@ include = "signoff/lobatse_tr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/lobatse_tr/base"
+
 [files]
-synth = "build/flow/results/asap7/lobatse_tr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lobatse_tr/base/6_final.odb"
-gds = "build/flow/results/asap7/lobatse_tr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
