@@ -9,3 +9,8 @@
 # are found through PROJECT_FLOW.
 source [file join $::env(PROJECT_FLOW) .. constraints lobatse_tr.func.sdc]
 unset_case_analysis [get_ports scan_en]
+
+# In scan shift the reset ports are timed against the test clock, and their
+# first synchronizer stages need hold there. The functional hold false paths
+# are taken off, so repair delays those short paths in every mode.
+unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]

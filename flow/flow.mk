@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WOR
 
 RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/base
 
-.PHONY: synth floorplan global-place place place-repair cts grt route finish gds layout
+.PHONY: synth floorplan global-place place place-repair cts grt route finish gds eco layout
 
 synth:
 	$(ORFS) synth
@@ -58,7 +58,24 @@ finish:
 gds:
 	$(BACKEND) do-gds
 
-# RTL to GDS, each stage saving its database under $(RESULTS)
+# Timing ECO on the routed database, written as the fill stage of the eco
+# variant, whose final report and GDS the flow then makes as usual
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/$(ECO_VARIANT)
+ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+eco:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ODB=$(RESULTS)/6_final.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO) do-6_report do-gds
+
+# RTL to GDS, each stage saving its database under $(RESULTS), then the ECO
 layout:
 	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	  synth floorplan place place-repair cts grt route finish gds
+	  synth floorplan place place-repair cts grt route finish gds eco

@@ -1,12 +1,12 @@
-# Hand-off views of the routed block (make views, FLOW_RESULTS= and VIEWS_DIR= for other folders)
+# Hand-off views of the routed block (make views, VIEWS_RESULTS= and VIEWS_DIR= for other folders)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_RESULTS ?= build/flow/results/asap7/lobatse_tr/base
+VIEWS_RESULTS ?= build/flow/results/asap7/lobatse_tr/eco
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 2
 
 VIEWS = $(addprefix $(VIEWS_DIR)/lobatse_tr,.gds .lef .v .pg.v .spef _slow.lib _fast.lib .sdc)
-VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SPEF = $(VIEWS_DIR)/lobatse_tr.spef
 VIEWS_FUNC_SDC = $(PROJECT_ROOT)/constraints/lobatse_tr.func.sdc
 VIEWS_SDC = $(PROJECT_ROOT)/constraints/lobatse_tr.views.sdc
@@ -43,7 +43,7 @@ views: $(VIEWS)
 $(VIEWS_DIR)/logs:
 	mkdir -p $@
 
-$(VIEWS_DIR)/lobatse_tr.gds: $(FLOW_RESULTS)/6_final.gds | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/lobatse_tr.gds: $(VIEWS_RESULTS)/6_final.gds | $(VIEWS_DIR)/logs
 	@echo "views: $(notdir $@)"
 	@test -s $< || { echo "views: $< is empty" >&2; exit 1; }
 	@cp $< $@.partial && cmp -s $< $@.partial || { echo "views: copying $< failed" >&2; exit 1; }

@@ -63,7 +63,7 @@ proc loads {net through_logic {first 1}} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set below [output_net $inst]
-    set follow [string match BUF* $master]
+    set follow [regexp {^(BUF|HB)} $master]
     if {[string match INV* $master] && ($through_logic || ($first && $sole))} {
       set follow 1
     }

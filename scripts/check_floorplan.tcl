@@ -241,12 +241,12 @@ proc clock_source {net} {
   return ""
 }
 
-# Nets reached through buffers that repair may have put on a chain
+# Nets reached through buffers and delay cells that repair may have put on a chain
 proc through_buffers {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set below [[$inst findITerm Y] getNet]
       if {$below ne "NULL"} {
         lappend nets {*}[through_buffers $below]
@@ -266,7 +266,7 @@ proc reaches_port {net name depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set below [[$inst findITerm Y] getNet]
       if {$below ne "NULL" && [reaches_port $below $name [expr {$depth - 1}]]} {
         return 1

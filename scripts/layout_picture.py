@@ -1,4 +1,5 @@
 # Layout picture from a DEF: klayout -zz -r scripts/layout_picture.py -rd layout=IN.def -rd png=OUT.png
+# (-rd routed=1 shows the signal wiring on M2 to M7 as well)
 import glob
 import os
 
@@ -20,8 +21,10 @@ view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 
-# Cells and macros only: the grid straps and vias would cover them
-hidden = ("M5", "M6", "M7", "M8", "M9", "V")
+# Cells and macros, and the signal wiring of a routed block. Vias and the
+# upper metals of a placed block would cover the cells.
+routed = globals().get("routed", "0") == "1"
+hidden = ("M8", "M9", "V") if routed else ("M5", "M6", "M7", "M8", "M9", "V")
 layer = view.begin_layers()
 while not layer.at_end():
     name = layer.current().source_name or layer.current().name

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/lobatse_tr/base"
+results = "build/flow/results/asap7/lobatse_tr/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -34,6 +34,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# Tied and unread AXI pins
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read is answered OKAY, so both response codes are tied to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words on 4-byte boundaries and address bits 1:0 are ignored; bytes are selected by the write strobes"
 
 # Resets
 [[crossing]]
