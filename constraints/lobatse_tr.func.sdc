@@ -85,7 +85,7 @@ set_output_delay {*}$axi_arrival -max 710 $axi_outputs
 
 # Resets
 # rst_n and s_axi_aresetn are asynchronous and reach only the first stage of
-# their two-flop synchronizers while test_mode is low. The bound keeps that
+# their synchronizers while test_mode is low. The bound keeps that
 # wire short, so the first stage gets most of a cycle to settle, and a hold
 # check against an unrelated edge means nothing.
 set_max_delay -ignore_clock_latency 445 -from [get_ports rst_n]

@@ -65,11 +65,12 @@ Resets and test pins
 --------------------
 
 ``rst_n`` (main domain) and ``s_axi_aresetn`` (AXI domain) are asynchronous
-and active low. Each passes a two-stage synchronizer on its own clock, so the
-block acts on a reset two edges of that clock after the pin changes.
-``in_ready`` falls one edge earlier, and the AXI ready outputs are low in the
-cycle before the first reset edge, so no transfer is taken into a reset. Either
-reset may be asserted at any time and in any order. A main reset alone stops
+and active low. Each passes a synchronizer on its own clock. The block acts
+on a main reset three ``clk`` edges after ``rst_n`` changes and on an AXI reset
+two ``s_axi_aclk`` edges after ``s_axi_aresetn`` changes. ``in_ready`` falls
+one edge earlier, and the AXI ready outputs are low in the cycle before the
+first reset edge, so no transfer is taken into a reset. Either reset may be
+asserted at any time and in any order. A main reset alone stops
 the datapath and keeps the configuration, and an AXI reset alone returns the
 configuration to its defaults, which stops the loop.
 

@@ -59,8 +59,8 @@ A word transfers at a ``clk`` edge where ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` is a register output and does not depend on
 ``in_valid``. The upstream may present a word and drop it again while
 ``in_ready`` is low. ``in_ready`` is low after every ``clk`` edge e at which
-``rst_n`` was low at edge e - 1 or e - 2, because the logic is then in reset
-at the next edge (see the specification, section Resets).
+``rst_n`` was low at edge e - 2 or e - 3, because the logic is then in reset
+at that edge or the next (see the specification, section Resets).
 
 Output, return and decisions
 ----------------------------

@@ -211,25 +211,23 @@ Resets
 ------
 
 ``rst_n`` and ``s_axi_aresetn`` each enter their own domain through a
-two-stage synchronizer and are then used synchronously, because the ASAP7
-scan flops have no asynchronous reset. ``test_mode`` selects the port instead
-of the synchronizer output, so the resets are controllable in test. The path
+synchronizer (three stages for ``rst_n``, two for ``s_axi_aresetn``) and are
+then used synchronously, because the ASAP7 scan flops have no asynchronous
+reset. ``test_mode`` selects the port instead of the synchronizer output, so
+the resets are controllable in test. The path
 from each reset port to its first synchronizer flop is bounded (445 ps from
 ``rst_n``, 710 ps from ``s_axi_aresetn``) and has no hold check, because the
 port is asynchronous and the synchronizer resolves it. The synchronized reset
 reaches every flop of its domain in one cycle through a buffer tree.
 
 ``in_ready`` is a register and must already be low in the cycle before the
-first reset edge, so it looks one edge ahead through the first stage of the
-main synchronizer. The AXI ready outputs are combinational and use the
-synchronized AXI reset itself, which is already asserted in the cycle before
-the first reset edge. Note that this makes the first main stage a hazard. It
-can go metastable when ``rst_n`` changes near an edge, and it now feeds the
-``in_ready`` logic as well as the second stage. Its resolution time is what
-remains of the cycle on the path into ``in_ready``, so that path must stay one
-gate long, with the two flops placed together. The constraints bound only the
-wire into the first stage, and the slack out of it must be checked at
-sign-off.
+first reset edge, so it looks one edge ahead through the second stage of the
+main synchronizer. The first stage can go metastable when ``rst_n`` changes
+near an edge, so it must feed only the second stage, and the main reset takes
+a third stage to give the look-ahead a settled flop to tap. This costs one
+``clk`` cycle of reset latency. The AXI ready outputs are combinational and
+use the synchronized AXI reset itself, which is already asserted in the cycle
+before the first reset edge, so the AXI synchronizer keeps two stages.
 
 Clock gates sit behind a wrapper around the ASAP7 ICG, with the test enable
 tied to ``scan_en``. A gate opens for the valid of the data its stage loads,

@@ -314,15 +314,27 @@ Resets
 ------
 
 ``rst_n`` and ``s_axi_aresetn`` are asynchronous, active low, and each enters
-its own domain through a two-stage synchronizer (``test_mode`` bypasses both).
-The reset is active at edge e when the port was low at edge e - 2 of its own
-clock, and every register with a reset loads its reset value at such an edge.
-A register output that accepts transfers looks one edge ahead through the
-first synchronizer stage, so ``in_ready`` after edge e is low when the reset
-is active at edge e or at edge e + 1. The AXI ready outputs depend on the
-valids and are low whenever the AXI reset is active at the coming AXI edge.
-No transfer is therefore accepted at an edge where the logic behind the port
-is in reset. The clocks run during reset.
+its own domain through a synchronizer on its own clock (``test_mode`` bypasses
+both). A reset is active at edge e of its clock when its port was low at the
+edge given below, and every register with a reset loads its reset value at
+such an edge.
+
+=================  ==============  ======  ===========
+Port               Clock           Stages  Port low at
+=================  ==============  ======  ===========
+``rst_n``          ``clk``         3       e - 3
+``s_axi_aresetn``  ``s_axi_aclk``  2       e - 2
+=================  ==============  ======  ===========
+
+``in_ready`` is a register and looks one edge ahead through the second stage
+of the main synchronizer, so ``in_ready`` after edge e is low when the main
+reset is active at edge e or at edge e + 1. The first stage can go metastable
+when ``rst_n`` changes near an edge, and it feeds nothing but the second
+stage. This is why the main reset has a third stage. The AXI ready outputs
+depend on the valids and are low whenever the AXI reset is active at the
+coming AXI edge, so the AXI synchronizer needs no look-ahead. No transfer is
+therefore accepted at an edge where the logic behind the port is in reset.
+The clocks run during reset.
 
 A main reset alone clears the window, interpolator, detectors, history
 pointer and hold, loop filter, phase, counters and status, keeps the

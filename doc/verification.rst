@@ -189,7 +189,7 @@ about 65 to 80 s at three jobs.
 ===========  =======  =========
 Measure      Reached  Share
 ===========  =======  =========
-Lines        552/566  97.5%
+Lines        554/568  97.5%
 Branches     182/191  95.3%
 ===========  =======  =========
 

@@ -240,7 +240,7 @@ class Block:
     def __init__(self):
         self.edge_number = 0
         self.history = [[0] * HISTORY_WORDS for _ in range(3)]
-        self.main_sync = [0, 0]
+        self.main_sync = [0, 0, 0]
         self.axi_sync = [0, 0]
         self.config = Config()
         self.reset_main_state()
@@ -431,9 +431,9 @@ class Block:
     # Main clock domain
 
     def main_edge(self, inputs):
-        main_reset = self.main_sync[1] == 0
-        reset_next = self.main_sync[0] == 0
-        self.main_sync = [inputs["rst_n"], self.main_sync[0]]
+        main_reset = self.main_sync[2] == 0
+        reset_next = self.main_sync[1] == 0
+        self.main_sync = [inputs["rst_n"], self.main_sync[0], self.main_sync[1]]
         if main_reset:
             self.reset_main_state()
             return

@@ -55,7 +55,9 @@ module lobatse_tr #(
   logic main_reset_next;
   logic axi_reset;
 
-  lobatse_reset_sync u_main_reset_sync (
+  lobatse_reset_sync #(
+    .STAGES (3)
+  ) u_main_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
@@ -64,7 +66,9 @@ module lobatse_tr #(
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lobatse_reset_sync u_axi_reset_sync (
+  lobatse_reset_sync #(
+    .STAGES (2)
+  ) u_axi_reset_sync (
     .clk        (s_axi_aclk),
     .reset_n_in (s_axi_aresetn),
     .test_mode  (test_mode),

@@ -51,7 +51,7 @@ reason = "registers are 32-bit words on 4-byte boundaries and address bits 1:0 a
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
+reason = "asynchronous reset pins, each into a synchronizer of its own domain (three stages for rst_n, two for s_axi_aresetn)"
 
 [power]
 mode = "func"

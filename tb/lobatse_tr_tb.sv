@@ -166,12 +166,12 @@ module lobatse_tr_tb;
   config_view_t config_line[$];
   int           hold_count_line[$];
 
-  // Main reset as the logic sees it at edge e (two-stage synchronizer)
+  // Main reset as the logic sees it at edge e (three-stage synchronizer)
   function automatic bit main_reset_seen(input int edge_index);
-    if (edge_index < 2) begin
+    if (edge_index < 3) begin
       return 1'b0;
     end
-    return !rst_n_line[edge_index - 2];
+    return !rst_n_line[edge_index - 3];
   endfunction
 
   // AXI reset as registers see it at AXI edge a (two synchronizer stages on AXI edges)
@@ -521,7 +521,7 @@ module lobatse_tr_tb;
     config_line.push_back(model_view());
 
     // Reset views
-    if (n >= 3 && !rst_n_line[n - 3]) begin
+    if (main_reset_seen(n - 1)) begin
       main_settled = 1'b1;
     end
     axi_edge = (n - 1) - ((n - 1) % 2);
