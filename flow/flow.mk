@@ -59,7 +59,8 @@ gds:
 	$(BACKEND) do-gds
 
 # Timing ECO on the routed database, written as the fill stage of the eco
-# variant, whose final report and GDS the flow then makes as usual
+# variant, whose final report and GDS the flow then makes as usual. Its
+# detailed routing does not converge yet, so layout stops before it.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/$(ECO_VARIANT)
 ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
@@ -75,7 +76,7 @@ eco:
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO) do-6_report do-gds
 
-# RTL to GDS, each stage saving its database under $(RESULTS), then the ECO
+# RTL to GDS, each stage saving its database under $(RESULTS)
 layout:
 	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	  synth floorplan place place-repair cts grt route finish gds eco
+	  synth floorplan place place-repair cts grt route finish gds

@@ -4,6 +4,7 @@ Runs
 One row per flow run that decided something. Slack is setup at SS with the
 functional constraints, ideal clocks before the tree, and parasitics
 estimated from placement. Hold is at SS as well until the clock tree exists.
+Routed rows give ``signoff``'s figures with extracted parasitics.
 
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 Run                    Stage      Commit       WNS ps      TNS ns      Hold ps   Overf  DRC               Cell area um2
@@ -12,6 +13,8 @@ placement_trial        placed     (ae2e1a2)    -261.6      -116.9      +4.5     
 placement_retimed      placed     b835a79      -129.2      -4.15       +4.3      n/a    not routed        9,997 + 1,311 macros
   after repair         repaired   b835a79      -3.0        -0.007      +14.1     n/a    not routed        10,010 + 1,311 macros
 cts_trial              global rt  b835a79      0.0         0.0         +9.9 FF   0      not routed        12,014 with macros
+full_pass              routed     e62e226      -77.3       -4.96       -24.4 FF  0      0 router, 0 DRC   10,691 + 1,311 macros
+eco on full_pass       repaired   90a97ca      +5.0        0.0         +5.0 FF   n/a    not rerouted      +325 cells
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -26,3 +29,9 @@ Records
   fixed from it, and placed setup met at SS after repair.
 * ``cts_trial.rst``: clock trees on that placement, the balance of the AXI
   tree, and setup and hold met at SS and FF with placement parasitics.
+* ``full_pass.rst``: the first run from RTL to GDS and through the whole
+  ``signoff`` run, its misses, and the ECO and RTL changes they called for.
+  ``signoff.csv`` holds that run's recorded figures, and ``routed.png`` its
+  layout.
+* ``eco.rst``: the timing ECO on that routed database, repaired with
+  extracted parasitics. Its routing and sign-off did not finish.

@@ -10,43 +10,64 @@ error on the equalizer's returned output drive a proportional-integral loop
 and a 32-bit phase accumulator. It is hardened as one flat ASAP7 block with
 five SRAM macros, and the chip places sixteen copies.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size
-(`BE_WIDTH` = 4) and passes its testbench, mutants and coverage. The flow has
-reached placement with setup repair, where setup at SS is within 3 ps of the
-889 ps period with estimated parasitics and ideal clocks. A first clock-tree
-run (`runs/cts_trial.rst`) met setup and hold at SS and FF with placement
-parasitics, and its global route has no overflow. Detailed routing, GDS and the whole `signoff` run have not been made yet,
-and the design is about 50% above its planned size. Every open item stands in
-`signoff/pending`.
+The block is **not signed off**. The first full pass took the RTL of commit
+dc94742 from synthesis to a routed GDS with the committed flow, and the whole
+`signoff` run judged it in both modes (`runs/full_pass.rst`). It routes with
+no violation and passes placement, macros, grid, routing, DRC, LVS,
+parasitics, corners, equivalence, the SDC checks, the bench, mutants and
+coverage. It misses setup at SS by 77.3 ps and hold at FF by 24.4 ps on the
+crossings between `clk` and `axi_clk`, hold in `shift` at the reset ports,
+the clock slew and port skew on one leaf, four scan input buffers, the reset
+crossing rule and the RTL comparison. Every miss stands in `signoff/pending`
+with its figure.
 
-Figures come from commit b835a79 unless a row says otherwise: the bench and
-coverage from `signoff`, the layout figures from the run recorded in
-`runs/placement_retimed.rst`. Later commits changed only stimulus and
-documents.
+The timing ECO on that database (`flow/eco.tcl`, `make -f flow/flow.mk eco`,
+`runs/eco.rst`) repaired setup and hold with extracted parasitics (+5.0 ps
+setup at SS and +5.0 ps hold at FF, with the changed nets estimated), but its
+detailed routing did not converge, so it is not part of `make signoff` yet and
+no routed ECO database exists. The reset crossing is fixed in the RTL (third
+synchronizer stage, commit d4eb6ae), which needs a new layout.
+
+RTL freeze is declared at commit d4eb6ae (see below). Figures name the run
+that made them: `full_pass` is the first full pass at commit e62e226 (RTL
+dc94742), judged by `signoff` from the sources of commit 77b30da. The
+hand-off views (`make views`) were written from that database in ten
+minutes, and the own checks ran on it with `make routed-checks`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | bench run workload |
+| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | signoff bench, full_pass |
 | Sample latency | at most 11 cycles | 11, asserted by the testbench at every fill | bench runs slips, backpressure |
 | Decision latency | at most 14 cycles | 11 edges to the phase register, 15 edges to `out_data` against 17 | specification, bench run decision |
-| Setup at SS (889 ps, 27 ps uncertainty, 5% OCV) | no violation | -3.0 ps after placement repair, ideal clocks | placement_retimed |
-| Hold at FF | no violation | +9.9 ps after the clock tree, placement parasitics (estimate) | cts_trial |
-| Size | about 50,000 placed cells | 74,484 placed, 75,253 synthesized | placement_retimed |
-| Outline | 3:2, 54% starting utilization | 177.822 x 118.530 um, 54.05% | placement_retimed |
-| SLVT share | at most 25% | 11.6% after placement | placement_retimed |
-| Stage balance | within 15% of the slowest stage | within 5.3% placed and repaired; routed not run | placement_retimed |
-| Cloning | no register over 24 loads after routing | 24 at global placement (CI at a0c8691); routed not run | CI |
-| Scan | 15 + 1 chains | 16 chains, 6,714 of 6,714 flops, shift passes | placement_retimed |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, routing | clean | not run | |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at 8208f43; survivors in doc/verification.rst | signoff mutants |
-| Coverage | 90% lines and branches | 97.5% lines, 93.7% branches | signoff coverage |
+| Setup at SS (889 ps, 5% OCV, extracted) | no violation | -77.3 ps, 145 endpoints, TNS -4.96 ns | signoff, full_pass |
+| Hold at FF (8 ps uncertainty, extracted) | no violation | -24.4 ps, 28 endpoints; shift mode -76.2 ps at SS (reset port) | signoff, full_pass |
+| Clock slew and port skew | 60 ps, 44.5 ps | 98.7 ps at TT, 81.1 ps at SS on one leaf | signoff, full_pass |
+| Size | about 50,000 placed cells | 81,476 placed after routing, 75,248 synthesized | signoff, full_pass |
+| Outline | 3:2, 54% starting utilization | 177.822 x 118.530 um, 54.05%; 61.0% after routing | full_pass |
+| SLVT share | at most 25% | 11.65% of cells, none in the clock trees | check_slvt, full_pass |
+| Stage balance | within 15% of the slowest stage | sample path within 3.4%, decision path within 11.6% (routed, SS) | report_stages, full_pass |
+| Cloning | no register over 24 loads after routing | 24 at most | check_cloning, full_pass |
+| Scan | 15 + 1 chains | 16 chains, 6,744 of 6,744 flops, shift passes on the routed netlist | scan_shift, full_pass |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, full_pass |
+| Static IR drop | 2% per rail | not measured: the power workload did not run (see `runs/full_pass.rst`) | |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in doc/verification.rst | signoff mutants, d4eb6ae |
+| Coverage | 90% lines and branches | 97.5% lines, 95.3% branches | signoff coverage, d4eb6ae |
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit d4eb6ae with `BE_WIDTH` = 4. The outline stays
+at 177.822 x 118.530 um, the die that 54% utilization of the synthesized
+cells and macros gives (`doc/plan.rst`, Outline). The frozen RTL synthesizes
+to 74,661 cells, which fill 53.7% of that core, and places at 76,396 standard
+cells before setup repair (placement of the frozen RTL at four threads, not
+yet routed). The routed count of the previous RTL was 81,476. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -60,14 +81,24 @@ Python 3 with numpy. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 make ci
 ```
 
-This runs `signoff` on the sources (lock, design, bench and mutants), checks
-that the committed vectors equal the model's, runs the four-state simulation,
-takes the flow through global placement, runs `signoff --early` on the placed
-database and holds it to the floorplan and scan targets. `.ci/run` calls it.
+This runs `signoff` on the sources (lock, design, bench, mutants and
+coverage), checks that the committed vectors equal the model's, runs the
+four-state simulation, takes the flow through global placement, runs
+`signoff --early` on the placed database and holds it to the floorplan, scan,
+cloning and SLVT targets. `.ci/run` calls it.
 
-Other targets: `make bench`, `make coverage`, `make vectors` (regenerates
-`tests/cases` from the model), `make -f flow/flow.mk place`,
-`make stage-balance`, `make signoff`.
+`make signoff` rebuilds the block from a clean checkout to GDS
+(`make -f flow/flow.mk layout`), runs the
+whole `signoff` with `--record`, and then the project's own checks on the
+final database (`make routed-checks`: scan shift, cloning, SLVT share,
+floorplan and pins, stage balance). It takes about four hours on eight
+threads and runs outside CI. `make views` writes the hand-off views (GDS, LEF,
+Liberty for SS and FF, netlists, SPEF and SDC) to `build/views`.
+
+Other targets: `make bench`, `make coverage`, `make mutants`, `make vectors`
+(regenerates `tests/cases` from the model), `make stage-balance`, and the
+flow's stages one at a time (`make -f flow/flow.mk synth floorplan place
+place-repair cts grt route finish gds eco`).
 
 ## Layout of the repository
 
