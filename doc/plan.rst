@@ -87,8 +87,8 @@ after placement repair and to 81,476 after the clock tree, about 5,000 hold
 buffers and the repair at global route, at 61.0% utilization.
 The frozen RTL, with its third main reset stage, synthesizes to 74,661 cells
 (10,619 um2 of chip area in the synthesis report), which fill 53.7% of the
-fixed core at the floorplan, and places at 76,396
-cells before setup repair (placement of the frozen RTL at four threads). The
+fixed core at the floorplan, and places at 76,561
+cells after setup repair (placement of the frozen RTL at four threads). The
 synthesis maps some cones differently from the retimed RTL's, which is why the
 count fell by 592 although the RTL gained one flop.
 

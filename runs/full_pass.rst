@@ -71,13 +71,32 @@ RTL against the netlist       398 registers of the RTL found no partner, because
                               netlist passes.
 ============================  ==========================================================
 
-Gate simulation, power and IR drop did not give a valid result in this run.
+Gate simulation, power and IR drop did not give a valid result in that run.
 The testbench vectors were regenerated for the new main reset while the run
 was going, so the gate-level runs and the power workload compared the old
 netlist with new vectors and failed at the first reset (``in_ready`` at cycle
-9). Replaying the same netlist bench with the vectors of the layout's commit
-passed all 90 runs (ten tests, three start states, three seeds), and so did
-the RTL bench.
+9). These three checks were run again on the same database from a clean
+checkout of commit 77b30da, whose RTL and vectors match the layout, with the
+two ``[[allow]]`` entries of commit 90a97ca added to its configuration:
+
+.. code-block:: text
+
+    signoff run -j 6 signoff/lobatse_tr.toml --only gatesim,power,ir -D results=<base results>
+
+Gate simulation then passed every run on the synthesized and the final
+netlist from all start states, and power came to 99.7 mW with the workload.
+Static IR drop missed its limit:
+
+.. code-block:: text
+
+    fail drop/VDD: 3.4539 % (at most 2), 24.2 mV at u_sample_path.u_input_window.u_sram_y.u_macro (6.34, 102.288)
+    fail drop/VSS: 3.3393 % (at most 2), 23.4 mV at clkbuf_leaf_48_clk_regs (163.458, 98.28)
+    note: static, with ideal supplies: VDD over its 11 pin shapes on M9; VSS over its 11 pin shapes on M9
+
+The grid feeds the block over eleven M9 straps per rail, 16.2 um apart, and
+the worst drop sits at the west SRAM and at a clock leaf in the east, far
+from the M7 straps (21.6 um pitch). The grid needs denser upper straps or
+more feed points, which was not tried in this session.
 
 Fixes
 -----

@@ -18,11 +18,12 @@ The block is **not signed off**. The first full pass took the RTL of commit
 dc94742 from synthesis to a routed GDS with the committed flow, and the whole
 `signoff` run judged it in both modes (`runs/full_pass.rst`). It routes with
 no violation and passes placement, macros, grid, routing, DRC, LVS,
-parasitics, corners, equivalence, the SDC checks, the bench, mutants and
-coverage. It misses setup at SS by 77.3 ps and hold at FF by 24.4 ps on the
+parasitics, corners, equivalence, the SDC checks, the bench, mutants,
+coverage, gate simulation and power. It misses setup at SS by 77.3 ps and hold at FF by 24.4 ps on the
 crossings between `clk` and `axi_clk`, hold in `shift` at the reset ports,
 the clock slew and port skew on one leaf, four scan input buffers, the reset
-crossing rule and the RTL comparison. Every miss stands in `signoff/pending`
+crossing rule, the RTL comparison and static IR drop (3.45% against 2%).
+Gate simulation and power pass. Every miss stands in `signoff/pending`
 with its figure.
 
 The timing ECO on that database (`flow/eco.tcl`, `make -f flow/flow.mk eco`,
@@ -53,7 +54,7 @@ minutes, and the own checks ran on it with `make routed-checks`.
 | Cloning | no register over 24 loads after routing | 24 at most | check_cloning, full_pass |
 | Scan | 15 + 1 chains | 16 chains, 6,744 of 6,744 flops, shift passes on the routed netlist | scan_shift, full_pass |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, full_pass |
-| Static IR drop | 2% per rail | not measured: the power workload did not run (see `runs/full_pass.rst`) | |
+| Static IR drop | 2% per rail, 3 mW per SRAM | 3.45% on VDD, 3.34% on VSS at 99.7 mW | signoff ir and power, full_pass (run again from 77b30da) |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in doc/verification.rst | signoff mutants, d4eb6ae |
 | Coverage | 90% lines and branches | 97.5% lines, 95.3% branches | signoff coverage, d4eb6ae |
 
@@ -64,9 +65,10 @@ The block is flat, so flat timing across a hierarchy does not apply.
 The RTL is frozen at commit d4eb6ae with `BE_WIDTH` = 4. The outline stays
 at 177.822 x 118.530 um, the die that 54% utilization of the synthesized
 cells and macros gives (`doc/plan.rst`, Outline). The frozen RTL synthesizes
-to 74,661 cells, which fill 53.7% of that core, and places at 76,396 standard
-cells before setup repair (placement of the frozen RTL at four threads, not
-yet routed). The routed count of the previous RTL was 81,476. Later RTL
+to 74,661 cells, which fill 53.7% of that core, and places at 76,561 standard
+cells after setup repair, which met setup at SS with estimated parasitics
+(from -160.0 ps; placement of the frozen RTL at four threads, not yet routed).
+The routed count of the previous RTL was 81,476. Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Tools
