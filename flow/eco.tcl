@@ -212,6 +212,12 @@ for {set count 0} {$count < abs($shift)} {incr count} {
 # resized cells are placed among the locked cells of the routed block.
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src detailed_routing
+# Slew and capacitance on the extracted wires. Run closure_2's extracted scan
+# enable tree reached 333 ps at SS on 21 clone pins against the limit of
+# 320 ps, which the estimate of the flow had not shown. The margin is a share
+# of the limit.
+repair_design -slew_margin 3 -cap_margin 3 -verbose
+report_corner_slack "eco.tcl after repair_design"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_corner_slack "eco.tcl repaired"
