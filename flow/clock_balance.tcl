@@ -68,3 +68,55 @@ proc remove_axi_delay_buffer {} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
 }
+
+# Clock pins of the registers on paths from and to the data ports
+proc port_register_clock_pins {clock} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![string match {clk} [get_full_name $port]] && ![string match {s_axi_aclk} [get_full_name $port]]
+        && ![string match {scan_*} [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match {scan_*} [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  set registers {}
+  foreach pin [concat [all_fanout -from $data_inputs -endpoints_only -only_cells] \
+      [all_fanin -to $data_outputs -startpoints_only -only_cells]] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set pins {}
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+    if {[dict exists $registers [get_full_name [$pin instance]]]} {
+      dict set pins $pin $corners
+    }
+  }
+  return $pins
+}
+
+# A buffer of its own ahead of one register's clock pin
+proc delay_register_clock {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  set inst [$iterm getInst]
+  set index 0
+  while {[$block findInst port_clock_delay_$index] ne "NULL" || [$block findNet port_clock_delay_net_$index] ne "NULL"} {
+    incr index
+  }
+  set leaf_net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_clock_delay_$index]
+  set net [odb::dbNet_create $block port_clock_delay_net_$index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

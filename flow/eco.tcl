@@ -203,6 +203,38 @@ for {set count 0} {$count < abs($shift)} {incr count} {
   }
 }
 
+# Port registers
+# The chip times the ports against the mean clk latency, and a port register
+# must stay within 5% of the period of it. Run closure_2 had one south
+# pass-through register 49.4 ps early at SS, on a short branch of the tree
+# near the die's edge. Each port register more than the step's threshold
+# early gets up to three buffers of its own ahead of its clock pin. A late
+# one is only reported, since delaying the rest of the tree would move the
+# mean and every crossing with it.
+set threshold [expr {$::env(ECO_PORT_SKEW) * 1e-12}]
+for {set round 0} {$round < 3} {incr round} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means slow]
+  set early {}
+  set late 0
+  dict for {pin corners} [port_register_clock_pins clk] {
+    set offset [expr {[dict get $corners slow] - $mean}]
+    if {$offset < -$threshold} {
+      lappend early [get_full_name $pin]
+    } elseif {$offset > $threshold} {
+      incr late
+    }
+  }
+  puts "eco.tcl: [llength $early] port registers early and $late late by more than\
+    [sta::format_time $threshold 1] ps against the mean clk latency of [sta::format_time $mean 1] ps"
+  if {![llength $early]} {
+    break
+  }
+  foreach pin_name $early {
+    puts "eco.tcl: [[delay_register_clock $pin_name] getName] ahead of $pin_name"
+  }
+}
+
 # Repair
 # The same cells as in the flow, with SLVT allowed for setup. Unchanged nets
 # keep their extracted parasitics, and changed nets get global-route
