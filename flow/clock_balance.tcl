@@ -85,9 +85,19 @@ proc port_register_clock_pins {clock} {
     }
   }
   set registers {}
-  foreach pin [concat [all_fanout -from $data_inputs -endpoints_only -only_cells] \
-      [all_fanin -to $data_outputs -startpoints_only -only_cells]] {
-    dict set registers [get_full_name $pin] 1
+  foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
   }
   set pins {}
   dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
