@@ -109,9 +109,9 @@ proc port_register_clock_pins {clock} {
 }
 
 # A buffer of its own ahead of one register's clock pin
-proc delay_register_clock {pin_name} {
+proc delay_register_clock {pin} {
   set block [ord::get_db_block]
-  set iterm [$block findITerm $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set index 0
   while {[$block findInst port_clock_delay_$index] ne "NULL" || [$block findNet port_clock_delay_net_$index] ne "NULL"} {

@@ -220,7 +220,7 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {pin corners} [port_register_clock_pins clk] {
     set offset [expr {[dict get $corners slow] - $mean}]
     if {$offset < -$threshold} {
-      lappend early [get_full_name $pin]
+      lappend early $pin
     } elseif {$offset > $threshold} {
       incr late
     }
@@ -230,8 +230,8 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $early]} {
     break
   }
-  foreach pin_name $early {
-    puts "eco.tcl: [[delay_register_clock $pin_name] getName] ahead of $pin_name"
+  foreach pin $early {
+    puts "eco.tcl: [[delay_register_clock $pin] getName] ahead of [get_full_name $pin]"
   }
 }
 
