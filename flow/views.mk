@@ -125,7 +125,7 @@ $(VIEWS_DIR)/checks/block.ok: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib $(VI
 
 $(VIEWS_DIR)/checks/pg.ok: $(VIEW).pg.v $(PROJECT_ROOT)/flow/views_check_pg.tcl | $(VIEWS_DIR)/checks
 	$(call views_check,TOP=$(VIEWS_TOP) NETLIST=$(abspath $(VIEW).pg.v) LEF_FILES='$(platform_lefs)' \
-	  LIB_FILES='$(libraries_slow)' $(call views_openroad,check_pg))
+	  $(call views_openroad,check_pg))
 
 $(VIEWS_DIR)/checks/func.ok $(VIEWS_DIR)/checks/shift.ok: $(VIEWS_DIR)/checks/%.ok: $(VIEW).v $(VIEW).spef \
   $(VIEW).%.sdc $(PROJECT_ROOT)/flow/views_check_parasitics.tcl | $(VIEWS_DIR)/checks

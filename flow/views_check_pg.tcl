@@ -3,11 +3,25 @@
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# No Liberty is read. The SRAM Liberty has no pg_pin groups, so the linker
+# would take the SRAM cells without VDD and VSS and drop their connections
+# with only a warning. A pin that the LEF master lacks fails the check instead.
+sta::redirect_string_begin
+set failed [catch {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+} message]
+set messages [sta::redirect_string_end]
+puts $messages
+if {$failed} {
+  error "views_check_pg.tcl: $message"
 }
-read_verilog $::env(NETLIST)
-link_design $::env(TOP)
+set dropped [regexp -all -inline -line {^.*STA-0201.*$} $messages]
+if {[llength $dropped]} {
+  error "views_check_pg.tcl: [llength $dropped] pins of the netlist are not on their cells\
+    ([join [lrange $dropped 0 3] {, }])"
+}
 
 # Every supply pin of every cell is connected, to a supply port of the block
 set block [ord::get_db_block]
