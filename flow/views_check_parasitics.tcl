@@ -11,7 +11,8 @@ link_design $::env(TOP)
 read_spef $::env(SPEF)
 
 # Every net of the netlist must be annotated. A driver whose net has no load
-# (a spare flop output, a clock tree dummy load) has no wire to extract.
+# (an unused input bit or SRAM read bit, a clock tree dummy load) has no wire
+# to extract.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -20,26 +21,57 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannot
   puts $annotation
   error "views_check_parasitics.tcl: report_parasitic_annotation gave no counts"
 }
-set dangling 0
+
+# Drivers are looked up by their exact name in the database. A pattern with
+# escaped brackets misses bus bits (s_axi_araddr[0], u_macro/rdata_out[17]),
+# and OpenSTA gives a port no net of its own, so a port's loads and an
+# output port as a load were both missed.
+set block [ord::get_db_block]
+set unloaded 0
 set missing {}
+set unknown {}
 foreach name [split [string trim $listed] \n] {
   set name [string trim $name]
-  set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-  set loads {}
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set driver [$block findBTerm $name]
+  } else {
+    set driver NULL
+    set instance [$block findInst [string range $name 0 $slash-1]]
+    if {$instance ne "NULL"} {
+      set driver [$instance findITerm [string range $name $slash+1 end]]
     }
   }
-  if {[llength $pin] && ![llength $loads]} {
-    incr dangling
-  } else {
+  if {$driver eq "NULL"} {
+    lappend unknown $name
+    continue
+  }
+  set loads 0
+  set net [$driver getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm getIoType] in {INPUT INOUT}} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$bterm ne $driver && [$bterm getIoType] in {OUTPUT INOUT}} {
+        incr loads
+      }
+    }
+  }
+  if {$loads} {
     lappend missing $name
+  } else {
+    incr unloaded
   }
 }
-puts "views_check_parasitics.tcl: $unannotated drivers unannotated, $dangling of them without a load,\
+puts "views_check_parasitics.tcl: $unannotated drivers unannotated, $unloaded of them without a load,\
   $partial partly annotated"
+if {[llength $unknown]} {
+  error "views_check_parasitics.tcl: [llength $unknown] unannotated drivers are not in the netlist\
+    ([join [lrange $unknown 0 9] {, }])"
+}
 if {[llength $missing] || $partial} {
   error "views_check_parasitics.tcl: [llength $missing] drivers with loads lack parasitics\
     ([join [lrange $missing 0 9] {, }]), $partial partly annotated"
