@@ -310,17 +310,27 @@ Check      What is read                                           Fails when
            built from the netlist view's port list, timed with    check into the block or no path out of it
            propagated clocks (``clk`` 889 ps, ``s_axi_aclk``
            1778 ps) and zero external delays
-``pg``     platform LEF and SS Liberty and the netlist with       a supply pin of a cell is unconnected or on a net
-           supply pins, linked                                    that is no supply port of the block
+``pg``     platform LEF and the netlist with supply pins,         a pin of the netlist is not on its cell, or a
+           linked without Liberty                                 supply pin of a cell is unconnected or on a net
+                                                                  that is no supply port of the block
 ``func``,  platform LEF and SS Liberty, the netlist view, its     a driver with loads lacks parasitics or is partly
 ``shift``  SPEF and the mode's SDC                                annotated, or the SDC gives any message
 ``arcs``   the SS Liberty against flat timing of the routed       an arc differs beyond the tolerance below, or a
            block with its SPEF and the same constraints           flat arc is missing from the view
 =========  =====================================================  ==================================================
 
-Drivers without a load (spare flop outputs, the clock tree's dummy loads)
-have no wire to extract. The parasitics check counts them apart and accepts
-them.
+The ``pg`` check reads no Liberty, because the SRAM Liberty has no
+``pg_pin`` groups and the linker would drop the SRAMs' ``VDD`` and ``VSS``
+connections with only a warning. Drivers without a load have no wire to
+extract, and the parasitics check counts them apart and accepts them (an
+output port counts as a load). On run closure_2's base database these are the
+765 dummy loads of the clock tree, the two low bits of each AXI address port
+and the SRAM read bits that the history leaves unused (47 of ``band_edge``,
+11 of ``x`` and 12 of ``y``). With the views of that database ``pg``,
+``func`` and ``shift`` pass. ``func`` was seen to fail on a copy of its SPEF
+without four nets (driven by an SRAM read bit, an input port, a flop and an
+output buffer), and ``pg`` on a copy of its netlist without one SRAM's
+``VDD`` and on one with a misspelt SRAM supply pin.
 
 The ``arcs`` check recomputes each arc from the flat timing as
 ``write_timing_model`` defines it. An input's setup is the data delay from

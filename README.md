@@ -119,11 +119,12 @@ threads and runs outside CI.
 `make views` writes the hand-off views to `build/views` (GDS, LEF abstract,
 Liberty for SS and FF, netlists with and without supply pins, SPEF, and the
 SDC of `func` and `shift`) and reads each one back (`views-check`). On the
-base database of closure_2 the LEF, GDS, block and Liberty-arc checks pass,
-and three fail: the netlist with supply pins leaves the SRAMs' VDD and VSS
-unconnected, and the SPEF read-back of the `func` and `shift` SDC reports 74
-drivers without parasitics, of which at least the four unread address ports
-are false alarms of the check (`doc/integration.rst`, Views).
+base database of closure_2 the LEF, GDS, block and Liberty-arc checks pass.
+The supply netlist check (`pg`) and the SPEF read-back of `func` and `shift`
+failed there on faults of the checks themselves, and pass with the corrected
+checks. The SRAM Liberty has no `pg_pin` groups, so `pg` now links without
+Liberty, and the 74 drivers without parasitics were unused bus bits with no
+load (integration notes, Read-back checks).
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make vectors`
 (regenerates `tests/cases` from the model), `make stage-balance`, and the
