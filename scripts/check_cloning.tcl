@@ -130,13 +130,86 @@ foreach item [lrange $over 0 9] {
 lassign [lindex [lsort -integer -decreasing -index 3 $fanouts] 0] name - - cone
 puts "      inverted_cone          worst $cone loads through logic inverters too ($name), not judged"
 
+# Clones against their originals
+# signoff's rtl check finds no partner for a cloned register, so each clone
+# is compared here with the register it was copied from: the same cell
+# function, and the same sources on every input but the scan input, looking
+# up through buffers and through the clock tree. Its output inverter, where
+# the original has one, must be the same kind of cell.
+proc cell_function {inst} {
+  set function [[$inst getMaster] getName]
+  regexp {^([A-Z0-9]+?)x[p0-9]+_} [[$inst getMaster] getName] -> function
+  return $function
+}
+
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc sole_inverter {inst} {
+  set net [output_net $inst]
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend inputs [$iterm getInst]
+    }
+  }
+  if {[llength $inputs] == 1 && [string match INV* [[[lindex $inputs 0] getMaster] getName]]} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
 set clones 0
-foreach item $fanouts {
-  if {[regexp {_clone[0-9]+$} [lindex $item 0]]} {
-    incr clones
+set mismatches {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || ![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> base]} {
+    continue
+  }
+  incr clones
+  set original [$block findInst $base]
+  if {$original eq "NULL"} {
+    lappend mismatches "[$inst getName] has no original"
+    continue
+  }
+  if {[cell_function $inst] ne [cell_function $original]} {
+    lappend mismatches "[$inst getName] is a [cell_function $inst], its original a [cell_function $original]"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin eq "SI"} {
+      continue
+    }
+    set other [$original findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || $other eq "NULL" || [$other getNet] eq "NULL"
+        || [source_net [$iterm getNet]] ne [source_net [$other getNet]]} {
+      lappend mismatches "[$inst getName]/$pin has another source than its original"
+    }
+  }
+  set inverter [sole_inverter $inst]
+  set original_inverter [sole_inverter $original]
+  if {($inverter eq "") != ($original_inverter eq "")
+      || ($inverter ne "" && [cell_function $inverter] ne [cell_function $original_inverter])} {
+    lappend mismatches "[$inst getName] differs from its original in its output inverter"
   }
 }
-puts "      clones                 $clones registers named as clones"
+result [expr {[llength $mismatches] == 0}] clone_identity \
+  "$clones clones, [llength $mismatches] differ from their originals in function or input sources"
+foreach line [lrange $mismatches 0 9] {
+  puts "      clone_mismatch         $line"
+}
 
 if {$failures > 0} {
   puts "check_cloning: $failures failed"
