@@ -17,6 +17,9 @@ unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]
 
 # The functional constraints give the reset ports no input delay, so without
 # one here the flow times no hold from them at all. Run closure_2 missed hold
-# in shift from s_axi_aresetn into its first stage by 66.5 ps at SS.
-set_input_delay -min 0 -clock clk [get_ports rst_n]
-set_input_delay -min 0 -clock axi_clk [get_ports s_axi_aresetn]
+# in shift from s_axi_aresetn into its first stage by 66.5 ps at SS. The
+# delay counts from the mean register latency, as in the shift constraints.
+# Counted from the clock's source, it asked for about 500 ps of hold buffers
+# on each reset (45 buffers in the ECO on closure_2).
+set_input_delay -min 0 {*}$clk_arrival [get_ports rst_n]
+set_input_delay -min 0 {*}$axi_arrival [get_ports s_axi_aresetn]
