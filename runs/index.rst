@@ -48,3 +48,7 @@ Records
   run full_pass in the flow, to global route, stopped for the SRAM grid.
 * ``closure_2.rst``: closure_1's placement and tree with the SRAM straps,
   routed and judged by ``signoff``, and the ECO stage on it.
+* ``rtl_clones.rst``: why signoff's ``rtl`` check fails on closure_2's
+  routed netlist. It passes before cloning and with the clones folded back,
+  and fails with them, so the row is a tool fault, with the cloning check's
+  clone comparison standing in.
