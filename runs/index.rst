@@ -52,3 +52,7 @@ Records
   routed netlist. It passes before cloning and with the clones folded back,
   and fails with them, so the row is a tool fault, with the cloning check's
   clone comparison standing in.
+* ``eco_closure_2.rst``: the ECO stage on closure_2 with slew repair, the
+  port-register clock buffer and reset hold. Repair met the flow's targets,
+  and the detailed routing was stopped unconverged with M1 and M2 spacing
+  markers that no iteration changed.
