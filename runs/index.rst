@@ -56,3 +56,7 @@ Records
   port-register clock buffer and reset hold. Repair met the flow's targets,
   and the detailed routing was stopped unconverged with M1 and M2 spacing
   markers that no iteration changed.
+* ``release_1_0.rst``: release 1.0 on closure_2's routed database, its
+  ``signoff --release`` verdict (SIGNOFF FAIL, every failure on the pending
+  list), the own checks on that database and the views with their read-back
+  checks.

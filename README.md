@@ -10,81 +10,84 @@ error on the equalizer's returned output drive a proportional-integral loop
 and a 32-bit phase accumulator. It is hardened as one flat ASAP7 block with
 five SRAM macros, and the chip places sixteen copies.
 
-![Routed layout of run closure_2](runs/routed.png)
+![Routed layout of run closure_2, the database of release 1.0](runs/routed.png)
 
 ## Status
 
-The block is **not signed off**. The latest layout is run closure_2
-(`runs/closure_2.rst`): the frozen RTL of commit d4eb6ae through the flow of
-commit 9905128, continued from the clock-tree database of run closure_1 with
-the grid built again (`make -f flow/flow.mk regrid`). It routes with no
-violation, and the whole `signoff` run on its routed database (before the
-ECO) passes 22 checks, among them routing, DRC, LVS, equivalence, gate
-simulation, power, static IR drop (1.10% against 2%), the reset crossing and
-clock slew, which run full_pass missed. It fails on these, each in
-`signoff/pending` with its figure:
+The block is **not signed off**. Release 1.0 is issued with open items. It
+rests on the routed database of run closure_2 (the frozen RTL of commit
+d4eb6ae through the flow of commit 9905128, continued from the clock-tree
+database of run closure_1 with the grid built again), judged by
+`signoff run signoff/lobatse_tr.toml --release` from the sources of commit
+e9e0294 (run record Release 1.0). The verdict is SIGNOFF FAIL: 25 checks
+pass, among them routing, DRC, LVS, equivalence, gate simulation, power,
+static IR drop (1.10% against 2%), crossings and clock slew, and the four
+that fail are all in `signoff/pending`:
 
-* setup at SS on the crossings from `axi_clk` into `clk` (-84.2 ps) and hold
-  at FF on the reverse crossings (-20.8 ps). The global-route estimate puts
-  the `clk` tree 107 ps later than extraction, so the AXI delay chain that
-  balanced the trees on the estimate leaves `axi_clk` late
-  (`doc/plan.rst`, Correlation and margins);
-* hold in `shift` from `s_axi_aresetn` (-66.5 ps), which the flow did not
-  time; the flow SDC now gives the reset ports a minimum input delay;
-* port skew at one of 929 port registers (49.4 ps against 44.45);
-* slew on 21 scan enable pins of cloned registers (333 ps against 320);
-* the RTL comparison on the routed netlist, where 1,228 cloned registers
-  find no partner (it passes before cloning, and equivalence passes);
-* size: 86,715 placed cells against about 50,000 first planned and 66,723
-  synthesized in the corrected plan.
+* slack: setup at SS on the crossings from `axi_clk` into `clk` (-84.2 ps)
+  and hold at FF on the reverse crossings (-20.8 ps), because the global-route
+  estimate puts the `clk` tree 107 ps later than extraction (the plan,
+  Correlation and margins), and hold in `shift` from `s_axi_aresetn`
+  (-66.5 ps);
+* clocks: port skew at one of 929 port registers (49.4 ps against 44.45);
+* electrical: slew on 21 scan enable pins of cloned registers (333 ps
+  against 320);
+* rtl: a fault of the tool. The check finds no partner for cloned registers.
+  It passes on the same run's placement with the clones folded back, and
+  fails with them (run record RTL comparison with cloned registers). The
+  cloning check's clone comparison stands in for it, and equivalence with
+  the synthesized netlist passes.
 
-The ECO stage (`flow/eco.tcl`, now part of `make -f flow/flow.mk layout`)
-reads the extracted slack of the crossings and moves the AXI delay chain by
-whole buffers. On closure_2 it took three buffers out and repaired setup to
-+5.7 ps at SS and hold to +13.6 ps at FF with one added and two resized
-cells, before routing its 14 changed nets again. Its detailed routing kept
-every other net's wires and ended its first pass with 385 violations (22,643
-for the full route). The second pass was running when this session stopped,
-so no routed ECO database and no sign-off of it exist yet.
+The size is open too: 86,715 placed cells against about 50,000 first
+planned and 66,723 synthesized in the corrected plan.
+
+The ECO stage (`flow/eco.tcl`, the last stage of `make -f flow/flow.mk
+layout`) now also repairs slew on the extracted wires, gives an early port
+register a clock buffer of its own and repairs hold from the reset ports. On
+closure_2 it met every flow target before routing (setup +5.7 ps at SS, hold
++7.8 ps at FF), but its detailed routing did not converge: 117 M1 and about
+207 M2 spacing markers stayed through every iteration, and the run was
+stopped (run record ECO on run closure_2). So no ECO database and no
+sign-off of one exist.
 
 `make signoff` has not been run end to end in one command from a clean
-checkout. The figures below come from the stages of runs closure_1 and
-closure_2 and from `signoff run --record` on closure_2's routed database,
-run from the sources of commit 992b7c4 (figures in `runs/signoff.csv`).
+checkout. A clean build of the current flow (run closure_3, stages run one
+command at a time in a fresh folder) reached global route with no overflow,
+setup -38.9 ps at SS on an internal loop-filter path and hold met, and was
+in detailed routing when this session stopped.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | signoff bench, closure_2 |
+| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | signoff bench, release 1.0 |
 | Sample latency | at most 11 cycles | 11, asserted by the testbench at every fill | bench runs slips, backpressure |
 | Decision latency | at most 14 cycles | 11 edges to the phase register, 15 edges to `out_data` against 17 | specification, bench run decision |
-| Setup at SS (889 ps, 5% OCV, extracted) | no violation | -84.2 ps, 147 endpoints, TNS -6.12 ns; +5.7 ps after the ECO's repair, before its routing | signoff, closure_2 |
-| Hold at FF (8 ps uncertainty, extracted) | no violation | -20.8 ps, 23 endpoints; shift -66.5 ps at SS; +13.6 ps after the ECO's repair | signoff, closure_2 |
-| Clock slew and port skew | 60 ps, 44.5 ps | 38.8 ps; 49.4 ps at one port register | signoff, closure_2 |
-| Size | about 50,000 placed cells (66,723 synthesized in the corrected plan) | 86,715 placed after routing, 74,656 synthesized | signoff, closure_2 |
-| Outline | 21,077.3 um2 at most (177.822 x 118.530 um) | 21,077.2 um2; 63.0% utilization after routing | signoff, closure_2 |
-| SLVT share | at most 25% | 5.92% of cells after placement, none in the clock trees | check_slvt, closure_1 placement |
-| Stage balance | within 15% of the slowest stage | sample path within 3.4%, decision path within 11.6% (routed, SS) | report_stages, full_pass |
-| Cloning | no register over 24 loads after routing | 24 at most | check_cloning, full_pass |
-| Scan | 15 + 1 chains | 16 chains, 6,752 flops, traced after placement | scan_shift, closure_1 placement |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, closure_2 |
-| Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% (7.7 mV) at 101.6 mW | signoff ir and power, closure_2 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in doc/verification.rst | signoff mutants, closure_2 |
-| Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff coverage, closure_2 |
+| Setup at SS (889 ps, 5% OCV, extracted) | no violation | -84.2 ps, 147 endpoints, TNS -6.12 ns | signoff, release 1.0 (closure_2) |
+| Hold at FF (8 ps uncertainty, extracted) | no violation | -20.8 ps, 23 endpoints; shift -66.5 ps at SS | signoff, release 1.0 (closure_2) |
+| Clock slew and port skew | 60 ps, 44.5 ps | 38.8 ps; 49.4 ps at one port register | signoff, release 1.0 (closure_2) |
+| Size | about 50,000 placed cells (66,723 synthesized in the corrected plan) | 86,715 placed after routing, 74,656 synthesized | signoff, release 1.0 (closure_2) |
+| Outline | 21,077.3 um2 at most (177.822 x 118.530 um) | 21,077.2 um2; 63.0% utilization after routing | signoff, release 1.0 (closure_2) |
+| SLVT share | at most 25% | 11.36% of cells after routing (9,852 of 86,715), none in the clock trees | check_slvt, closure_2 routed |
+| Stage balance | within 15% of the slowest stage | sample path within 1.8%, decision path within 10.5% (routed, SS) | report_stages, closure_2 routed |
+| Cloning | no register over 24 loads after routing | 24 at most; 628 clones equal to their originals | check_cloning, closure_2 routed |
+| Scan | 15 + 1 chains | 16 chains, 6,752 flops, traced on the routed database | scan_shift, closure_2 routed |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, release 1.0 (closure_2) |
+| Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% (7.7 mV) at 101.6 mW | signoff ir and power, release 1.0 (closure_2) |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in the verification plan | signoff mutants, release 1.0 |
+| Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff coverage, release 1.0 |
 
-The own checks on the routed database of closure_2 (`make routed-checks`)
-were not run in this session; the stage balance, cloning and scan shift
-figures on a routed netlist are still those of run full_pass. The block is
-flat, so flat timing across a hierarchy does not apply.
+The own checks ran on closure_2's routed database with `make routed-checks`
+(run record Release 1.0). The block is flat, so flat timing across a
+hierarchy does not apply.
 
 ## RTL freeze
 
 The RTL is frozen at commit d4eb6ae with `BE_WIDTH` = 4. The outline stays
-at 177.822 x 118.530 um (`doc/plan.rst`, Outline), now a locked goal. The
+at 177.822 x 118.530 um (the plan, Outline), now a locked goal. The
 frozen RTL synthesizes to 74,661 cells. Synthesis now keeps the RTL's
 register names through flattening (`flow/synth_names.tcl`).
 
 The size was first planned at about 50,000 placed cells. The bottom-up
-derivation of the four units above their estimates (`doc/plan.rst`, Size)
+derivation of the four units above their estimates (the plan, Size)
 corrects the plan to 66,723 synthesized cells. The measured counts are 74,661
 synthesized, 76,561 placed after setup repair at the freeze, and 86,715
 placed after routing in run closure_2. The derivation found 1,502 window
@@ -118,13 +121,13 @@ threads and runs outside CI.
 
 `make views` writes the hand-off views to `build/views` (GDS, LEF abstract,
 Liberty for SS and FF, netlists with and without supply pins, SPEF, and the
-SDC of `func` and `shift`) and reads each one back (`views-check`). On the
-base database of closure_2 the LEF, GDS, block and Liberty-arc checks pass.
-The supply netlist check (`pg`) and the SPEF read-back of `func` and `shift`
-failed there on faults of the checks themselves, and pass with the corrected
-checks. The SRAM Liberty has no `pg_pin` groups, so `pg` now links without
-Liberty, and the 74 drivers without parasitics were unused bus bits with no
-load (integration notes, Read-back checks).
+SDC of `func` and `shift`) and reads each one back (`views-check`). It reads
+the ECO variant's database by default. Release 1.0's views were built from
+closure_2's routed database with
+`make views VIEWS_RESULTS=<closure_2 results> VIEWS_DIR=<folder>` in 24
+minutes at two threads, and all six read-back checks passed (GDS, block,
+supply netlist, `func` and `shift` on the SPEF, and the Liberty arcs against
+flat timing). The views are built, not committed.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make vectors`
 (regenerates `tests/cases` from the model), `make stage-balance`, and the
