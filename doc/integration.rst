@@ -15,8 +15,8 @@ Figures of the current layout
 Every figure below that comes from a layout is in this table, with the run
 that made it. The runs are listed in the runs index. The figures are those of
 run closure_2, the layout of the frozen RTL (commit d4eb6ae), judged by
-``signoff`` on its routed database before the ECO stage. The views were
-written from the same database.
+``signoff`` on its routed database, which is the database of release 1.0.
+The views of release 1.0 were written from the same database.
 
 ==========================================  ===================================  ==========================================
 Figure                                      Value                                Run
@@ -25,9 +25,9 @@ Die (outline)                               177.822 x 118.530 um                
 Core                                        2.16 um inside the die, 19,816 um2   closure_2
 Standard cells after routing                86,715, 63.0% of the core            closure_2
 Setup at SS, ``func``                       -84.2 ps, 147 endpoints              closure_2 (+5.7 ps after the ECO's
-                                                                                 repair, before its routing)
-Hold at FF, ``func``                        -20.8 ps, 23 endpoints               closure_2 (+13.6 ps after the ECO's
-                                                                                 repair)
+                                                                                 repair, not routed)
+Hold at FF, ``func``                        -20.8 ps, 23 endpoints               closure_2 (+7.8 ps after the ECO's
+                                                                                 repair, not routed)
 Hold at SS, ``shift``                       -66.5 ps at ``s_axi_aresetn``        closure_2
 Clock slew, port skew                       38.8 ps, 49.4 ps at SS               closure_2
 Scan flops on chains                        6,752, 16 chains                     closure_1 placement (scan_shift on the
@@ -38,7 +38,7 @@ Power, workload run                         101.6 mW, of which 46.5 mW in the   
 Current per rail at 0.7 V                   145 mA, about 7 mA per M9 strap      derived from the line above and 21 VDD
                                                                                  straps
 Static IR drop                              1.10% (7.7 mV)                       closure_2
-Time to write the views                     20 minutes at two threads            closure_2 database
+Time to write the views                     24 minutes at two threads            release 1.0, closure_2 database
 ==========================================  ===================================  ==========================================
 
 Outline and pins
@@ -390,7 +390,9 @@ Open items
 ----------
 
 * The views and every figure in the figures table come from the routed
-  database of run closure_2 before its ECO stage. That database misses setup
+  database of run closure_2. Its ECO stage repaired the misses below before
+  routing, but its detailed routing did not converge, so release 1.0 has no
+  ECO database. That database misses setup
   and hold on the crossings between ``clk`` and ``axi_clk``, hold in
   ``shift`` from ``s_axi_aresetn``, the port skew at one register and the
   slew at 21 scan enable pins. These are listed with their figures among the

@@ -60,3 +60,6 @@ Records
   ``signoff --release`` verdict (SIGNOFF FAIL, every failure on the pending
   list), the own checks on that database and the views with their read-back
   checks.
+* ``closure_3.rst``: the frozen RTL built from nothing with the current
+  flow, through global route (no overflow, setup -38.9 ps at SS on an
+  internal loop-filter path), in detailed routing at the stop.

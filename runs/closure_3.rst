@@ -1,0 +1,52 @@
+Closure run 3
+=============
+
+Run closure_3 builds the frozen RTL (commit d4eb6ae) from nothing in a fresh
+checkout and an empty results folder, with the flow of commit 33bc1b2 for
+synthesis through the tree stage and of commit 8e879ff from global route on.
+Between the two, only the ECO stage, ``flow/clock_balance.tcl`` (new
+procedures that the tree stage does not call) and the flow SDC's reset-port
+input delay changed. The stages ran as separate commands so that detailed
+routing could start with more threads once the ECO on closure_2 was done.
+
+.. code-block:: text
+
+   make -f flow/flow.mk synth floorplan place place-repair cts grt NUM_CORES=7
+   make -f flow/flow.mk route finish eco NUM_CORES=8
+
+Stages
+------
+
+=====================  ========  ==============================================
+Stage                  Minutes   Result
+=====================  ========  ==============================================
+Synthesis              7.6       74,661 cells
+Floorplan              2.2       grid with the SRAM straps of closure_2
+Global placement       21.5      383 registers cloned (628 clones), 16 chains
+                                 stitched (423 or 424 flops on ``clk``, 404
+                                 on ``axi_clk``)
+Placement repair       14.4      resize 4.2 and timing repair 10.2
+Clock tree, repair     34.6      setup -108.2 to -30.1 ps at SS, hold -88.6
+                                 to -16.9 ps at SS and -19.9 ps at FF;
+                                 AXI chain of 11 buffers of 29.4 ps
+Global route, repair   40.8      0 overflow, 22.59% usage, 646 hold buffers,
+                                 setup -38.9 ps at SS (TNS -0.94 ns), hold
+                                 +26.6 ps at SS and +15.0 ps at FF
+Detailed route         running   22,315 violations after iteration 0
+=====================  ========  ==============================================
+
+Times are wall-clock minutes at seven threads beside the ECO on closure_2 at
+eight. The worst path after global route is inside ``clk``: the loop
+filter's ``decision_stage6_high_sum[14]`` into ``decision_stage7_error[14]``
+(clone 3), 16 cells deep and all SLVT, so it is logic and not wire. The
+same estimate was 9 ps pessimistic on data paths in closure_2 (the plan,
+Correlation and margins). Closure_2 had reached global route at 0.0 ps, so
+this placement came out about 39 ps worse on that stage. We did not find why
+before the stop.
+
+Open
+----
+
+Detailed routing was still running when the session stopped, so the run has
+no routed database, ECO or sign-off. The grid, placement and tree of this
+run were not compared with those of closure_2 beyond the figures above.
