@@ -760,5 +760,14 @@ every interpolator multiplier of both polarizations, and the slip and
 ``carry_j`` bits, which steer the whole tap buffer. No register with more
 than 24 loads may remain after routing.
 
+Each clone is an exact copy of its register, with the same data, clock and
+scan enable and, where the register drives its loads through one inverter,
+a copy of that inverter. The scan input alone differs, because the chains
+are stitched after cloning. The cloning check compares every clone with its
+register on each database it reads. Sign-off's RTL comparison does not pair
+clones with their registers, so on a cloned netlist that comparison fails
+and the clone check, together with equivalence against the synthesized
+netlist, stands in for it.
+
 Setup repair may use SLVT cells up to 25% of the cell count. The clock tree
 uses none.
