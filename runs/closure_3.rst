@@ -32,11 +32,16 @@ Clock tree, repair     34.6      setup -108.2 to -30.1 ps at SS, hold -88.6
 Global route, repair   40.8      0 overflow, 22.59% usage, 646 hold buffers,
                                  setup -38.9 ps at SS (TNS -0.94 ns), hold
                                  +26.6 ps at SS and +15.0 ps at FF
-Detailed route         running   22,315 violations after iteration 0
+Detailed route         138       0 violations after 7 iterations (22,315,
+                                 3,218, 2,673, 93, 6, 6, 0), 384.5 mm, 831,553
+                                 vias, peak 26.2 GB
+Fill, final report     9         6_final.odb, 6_final.spef; GDS merged by
+                                 ``make -f flow/flow.mk gds``
 =====================  ========  ==============================================
 
 Times are wall-clock minutes at seven threads beside the ECO on closure_2 at
-eight. The worst path after global route is inside ``clk``: the loop
+eight, and at eight threads from detailed routing on, beside the sign-off of
+release 1.0 and the views for part of it. The worst path after global route is inside ``clk``: the loop
 filter's ``decision_stage6_high_sum[14]`` into ``decision_stage7_error[14]``
 (clone 3), 16 cells deep and all SLVT, so it is logic and not wire. The
 same estimate was 9 ps pessimistic on data paths in closure_2 (the plan,
@@ -44,9 +49,32 @@ Correlation and margins). Closure_2 had reached global route at 0.0 ps, so
 this placement came out about 39 ps worse on that stage. We did not find why
 before the stop.
 
+ECO stage
+---------
+
+The ECO stage started on the routed database and timed it with the flow's
+extracted parasitics:
+
+.. code-block:: text
+
+   eco.tcl before slow  setup WNS    -79.6 TNS    -5293.5  hold WNS     13.3 TNS        0.0
+   eco.tcl before fast  setup WNS    209.6 TNS        0.0  hold WNS     -9.7 TNS      -61.7
+   eco.tcl: setup -79.6 ps into clk, 167.8 ps out of clk, chain of 11 buffers of 29.8 ps, -3
+   eco.tcl: 0 port registers early and 0 late by more than 33.0 ps against the mean clk latency of 465.3 ps
+
+The crossing into ``clk`` misses by about the same amount as in closure_2,
+for the same reason (the tree stage balanced the AXI chain on estimated
+clock wires), and the stage again takes three buffers out of the chain. The
+reset ports now meet hold at SS inside the flow (+13.3 ps), and no port
+register is more than 33 ps off the mean. The ECO's detailed routing meets
+the fault described in the record of the ECO on closure_2, so it was left
+running at low priority and did not finish in this session.
+
+SIGNOFF_SECTION
+
 Open
 ----
 
-Detailed routing was still running when the session stopped, so the run has
-no routed database, ECO or sign-off. The grid, placement and tree of this
-run were not compared with those of closure_2 beyond the figures above.
+The ECO database and its sign-off are missing, for the reason above. The
+grid, placement and tree of this run were not compared with those of
+closure_2 beyond the figures above.

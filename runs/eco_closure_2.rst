@@ -69,21 +69,30 @@ Routing
 
 The M1 and M2 spacing violations stayed the same through every iteration and
 exactly doubled when the router started again in the same session. They do
-not depend on the edits either: the previous attempt on the same database,
-with one added cell, ended iteration 0 with 385. Each iteration
-covered the whole die at about 26 minutes and 28 GB. Our reading is that
-these markers lie between shapes that the router does not move, most likely
-the pin-access shapes of the kept wires against those that the new session
-builds, but the markers were never written out (the report comes only at the
-end of the run), so the cause is not shown. The previous ECO record's stand-in
-blocks did not show it.
+not depend on the edits. A separate session that read closure_2's routed
+database, removed the fillers and ran ``detailed_route`` with no edit at all
+(six threads) ended iteration 0 with the same markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 321.
+   Viol/Layer          M1     M2
+   Metal Spacing      116    205
+
+So routing a routed database again in a new session finds these markers on
+wires that the flow's own router had left clean, and sign-off's DRC passes
+the same layout. Each iteration covered the whole die at about 26 minutes
+and 28 GB. That session was stopped by its one-hour time limit in
+iteration 1, before it wrote its marker report, so the shapes involved are
+not known yet. The previous ECO record's stand-in blocks did not show this.
 
 Open
 ----
 
 * The ECO stage has not produced a routed database on the full block. The
-  next step is a short run with one iteration that writes its markers, to
-  find the shapes involved before any change to the stage.
+  next step is a run that stops after iteration 0 and writes its markers
+  (``-droute_end_iter 0``), to find the shapes involved before any change to
+  the stage.
 * Restarting after DRT-1231 in the same session doubles these markers and
   costs about 36 minutes of pin access and a first iteration.
 * The repair figures above are from global-route estimates on the changed
