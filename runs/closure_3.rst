@@ -70,11 +70,57 @@ register is more than 33 ps off the mean. The ECO's detailed routing meets
 the fault described in the record of the ECO on closure_2, so it was left
 running at low priority and did not finish in this session.
 
-SIGNOFF_SECTION
+Sign-off of the routed database
+-------------------------------
+
+.. code-block:: text
+
+   signoff run -j 12 signoff/lobatse_tr.toml -D results=<closure_3 base results>
+
+The run took 31 minutes beside the ECO stage at low priority, from the
+sources of commit c28de22.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 370 s
+   OPEN  slack        31 of 36 items passed, 375 s
+   OPEN  rtl          4 of 6 items passed, 1611 s
+   FAIL  clocks       16 of 17 items passed, 1843 s
+           fail pending/*: nothing fails under the pending row lobatse_tr:clocks: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+           fail hold_slack_ns: -0.009661, recorded as -0.066519 (within 0.0178)
+   SIGNOFF FAIL lobatse_tr (not signed off): 24 passed; failed: clocks, record; open: rtl, slack, electrical
+
+=========================  ===============================  ===============================
+Figure                     Run closure_2 (release 1.0)      Run closure_3
+=========================  ===============================  ===============================
+Setup, ``func`` SS         -84.2 ps, 147 endpoints          -79.6 ps, 136 endpoints, TNS
+                                                            -5.29 ns (crossing into
+                                                            ``band_edge_stage6_low_sum``)
+Hold, ``func`` FF          -20.8 ps, 23 endpoints           -9.7 ps, 18 endpoints (into
+                                                            ``s_axi_rdata``)
+Hold, ``shift`` SS         -66.5 ps at ``s_axi_aresetn``    +7.8 ps
+Port skew, ``clk`` SS      49.4 ps (limit 44.45)            44.1 ps
+Clock slew, TT             38.8 ps                          33.0 ps
+Slew, SS                   333 ps on 21 scan enable pins    348 ps on 15 scan enable pins
+Placed cells               86,715                           86,672
+Power, IR drop             101.6 mW, 1.10%                  101.5 mW, 1.10%
+Routing, DRC, LVS          pass                             pass
+=========================  ===============================  ===============================
+
+The reset ports' hold in ``shift``, repaired inside the flow now, passes,
+and so do the clocks. The two FAIL lines are of the bookkeeping kind: the
+pending row for the clocks is not needed on this database, and the hold
+figure moved from the recorded one by more than the record's tolerance. The
+setup and hold misses on the crossings and the scan enable slew remain, and
+they are the ECO stage's work.
+
 
 Open
 ----
 
-The ECO database and its sign-off are missing, for the reason above. The
+The ECO database and its sign-off are missing, for the reason above.
+This run's database is not the release database, and the recorded figures (``signoff.csv``)
+was not rewritten from it. The
 grid, placement and tree of this run were not compared with those of
 closure_2 beyond the figures above.

@@ -61,5 +61,6 @@ Records
   list), the own checks on that database and the views with their read-back
   checks.
 * ``closure_3.rst``: the frozen RTL built from nothing with the current
-  flow, through global route (no overflow, setup -38.9 ps at SS on an
-  internal loop-filter path), in detailed routing at the stop.
+  flow, routed clean and judged by ``signoff`` before the ECO (clocks and
+  shift hold now pass; crossings, FF hold and scan enable slew still miss).
+  Its ECO was routing at the stop.

@@ -51,10 +51,15 @@ stopped (run record ECO on run closure_2). So no ECO database and no
 sign-off of one exist.
 
 `make signoff` has not been run end to end in one command from a clean
-checkout. A clean build of the current flow (run closure_3, stages run one
-command at a time in a fresh folder) reached global route with no overflow,
-setup -38.9 ps at SS on an internal loop-filter path and hold met, and was
-in detailed routing when this session stopped.
+checkout. A clean build of the current flow (run closure_3, the stages run
+as two commands in a fresh folder) routed with no violation. `signoff` on
+its routed database (before the ECO) passes the clocks (port skew 44.1 ps)
+and hold in `shift` (+7.8 ps), which closure_2 missed, and still misses
+setup on the crossings (-79.6 ps at SS), hold at FF (-9.7 ps) and the scan
+enable slew (348 ps on 15 pins). Its ECO repaired setup to -23.2 ps and hold
+to +11.0 ps at FF before routing, and its routing was still running at the
+stop. It is not the release database, because its views and release run
+did not fit in this session.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
