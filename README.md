@@ -47,8 +47,10 @@ register a clock buffer of its own and repairs hold from the reset ports. On
 closure_2 it met every flow target before routing (setup +5.7 ps at SS, hold
 +7.8 ps at FF), but its detailed routing did not converge: 117 M1 and about
 207 M2 spacing markers stayed through every iteration, and the run was
-stopped (run record ECO on run closure_2). So no ECO database and no
-sign-off of one exist.
+stopped (run record ECO on run closure_2). The router finds the same markers
+on closure_2's routed database with no edit at all, so they come from
+routing a routed database again, not from the ECO's changes. No ECO
+database and no sign-off of one exist.
 
 `make signoff` has not been run end to end in one command from a clean
 checkout. A clean build of the current flow (run closure_3, the stages run
