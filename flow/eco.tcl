@@ -250,14 +250,116 @@ est::set_parasitics_src detailed_routing
 # of the limit.
 repair_design -slew_margin 3 -cap_margin 3 -verbose
 report_corner_slack "eco.tcl after repair_design"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Setup is repaired by threshold-voltage swaps and gate sizing only. On
+# closure_3's routed database the full move set made the worst slack worse,
+# from -13.0 to -23.2 ps: each pin swap and buffer gives its nets estimated
+# wires in place of extracted ones, and the estimate was off by more than
+# the move gained (20 pin swaps took the worst slack to -46.8 ps on the way).
+# A swap of threshold voltage keeps the cell's pins where they were (the
+# ASAP7 VT variants differ only in their implant layers), so its nets keep
+# their wires and their extracted parasitics.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+
+# A master whose pins have the shapes of the one before it (a swap of
+# threshold voltage) leaves the cell's wires as they were.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# Capture registers
+# repair_timing swaps the threshold voltage of the cells along a failing path
+# but not of the register at its end. On closure_3 the worst path after it
+# had SLVT cells all the way and an RVT register with 43 ps of setup time.
+# Each register at a failing endpoint tries the faster variants with the same
+# pins and keeps the first that raises both its own slack and the worst one.
+proc faster_variants {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+    return {}
+  }
+  set names [expr {$vt eq "R" ? [list ${stem}SL ${stem}L] : [list ${stem}SL]}]
+  set variants {}
+  foreach name $names {
+    set cell [[ord::get_db] findMaster $name]
+    if {$cell eq "NULL" || [pin_shapes $cell] ne [pin_shapes $master]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend variants $name
+    }
+  }
+  return $variants
+}
+
+proc endpoint_slack {pin} {
+  return [[lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+}
+
+# The endpoints are kept by name, since a swap rebuilds the timing graph
+# under the paths that found them.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
+set swaps 0
+foreach name $endpoints {
+  set pin [sta::find_pin $name]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  set slack [endpoint_slack $pin]
+  set worst [sta::worst_slack -max]
+  foreach variant [faster_variants [$inst getMaster]] {
+    replace_cell [$inst getName] $variant
+    if {[endpoint_slack $pin] > $slack && [sta::worst_slack -max] >= $worst} {
+      puts [format "eco.tcl: %s %s to %s, slack %s to %s ps" [$inst getName] $original $variant \
+        [sta::format_time $slack 1] [sta::format_time [endpoint_slack $pin] 1]]
+      incr swaps
+      break
+    }
+    replace_cell [$inst getName] $original
+  }
+}
+puts "eco.tcl: $swaps capture registers swapped to a faster threshold voltage"
+report_corner_slack "eco.tcl after capture registers"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_corner_slack "eco.tcl repaired"
+
+proc same_cell {inst record} {
+  lassign $record master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    return 0
+  }
+  if {[[$inst getMaster] getName] eq $master} {
+    return 1
+  }
+  set old [[ord::get_db] findMaster $master]
+  return [expr {$old ne "NULL" && [pin_shapes $old] eq [pin_shapes [$inst getMaster]]}]
+}
 
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [same_cell $inst [dict get $before $name]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -275,13 +377,16 @@ check_placement -verbose
 # yet. The incremental global route gives new guides to those of both kinds
 # whose pins changed gcells, and every other net keeps the flow's guides.
 set added 0
+set swapped 0
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  } elseif {![same_cell $inst [dict get $before $name]]} {
     dict set moved $name 1
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
 set touched {}
@@ -314,7 +419,7 @@ foreach net [$block getNets] {
 foreach net $touched {
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco.tcl: $added cells added, [dict size $moved] resized or moved"
+puts "eco.tcl: $added cells added, [dict size $moved] resized or moved, $swapped swapped to a master with the same pins"
 puts "eco.tcl: [expr {[llength $touched] + $unrouted}] nets to route, [expr {[llength $touched] + $rerouted}] of them routed before"
 
 # The kept wires take their tracks off the global router's capacity, so a
@@ -332,36 +437,6 @@ if {$unguided} {
   error "eco.tcl: $unguided unrouted nets without guides"
 }
 
-# Detailed routing
-# Nets with wires count as routed, so the router's first passes connect only
-# the nets without wires and then repair violations where they occur. An
-# untouched net can lose its pin access to a new neighbour, and the router
-# then stops with DRT-1231. Such a net loses its wires too, and the router
-# starts again, at most three times.
-set restarts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || [incr restarts] > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco.tcl: [$net getName] loses its wires for $pin"
-  }
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# The detailed routing, fill and supplies are the next step's (eco_route.tcl),
+# so that it can start again from this database.
 write_db $::env(OUT_ODB)

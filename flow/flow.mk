@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WOR
 
 RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/base
 
-.PHONY: synth floorplan global-place place place-repair cts regrid grt route finish gds eco layout correlation
+.PHONY: synth floorplan global-place place place-repair cts regrid grt route finish gds eco eco-repair eco-route layout correlation
 
 synth:
 	$(ORFS) synth
@@ -74,20 +74,31 @@ ECO_VARIANT ?= eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_PORT_SKEW ?= 33
+ECO_DROUTE_ITER ?= 3
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/$(ECO_VARIANT)
 ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-eco:
+eco: eco-repair eco-route
+	$(ECO) do-6_report do-gds
+
+# Timing repair, placement and global routes, saved as 6_0_eco.odb
+eco-repair:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ODB=$(RESULTS)/6_final.odb GUIDES=$(RESULTS)/route.guide OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ODB=$(RESULTS)/6_final.odb GUIDES=$(RESULTS)/route.guide OUT_ODB=$(ECO_RESULTS)/6_0_eco.odb \
 	  SPEF=$(RESULTS)/6_final.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
+	test -s $(ECO_RESULTS)/6_0_eco.odb
+
+# Detailed routing of the changed nets, fill and supplies, from 6_0_eco.odb
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ODB=$(ECO_RESULTS)/6_0_eco.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DROUTE_ITER=$(ECO_DROUTE_ITER)
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO) do-6_report do-gds
 
 # Estimated against extracted parasitics on the routed database
 CORRELATION_ODB ?= $(RESULTS)/6_final.odb

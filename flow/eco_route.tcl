@@ -1,0 +1,72 @@
+# Detailed routing of the timing ECO's nets, on the database that eco.tcl saved
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [net_pins $net] > 1} {
+    incr unrouted
+    if {![llength [$net getGuides]]} {
+      error "eco_route.tcl: [$net getName] has neither wires nor guides"
+    }
+  }
+}
+puts "eco_route.tcl: $unrouted nets to route"
+
+# Nets with wires count as routed, so the router's first pass connects only
+# the nets without wires, and the passes after it repair violations where
+# they occur. Each pass walks the whole die (about 26 minutes at 8 threads on
+# this block, however few nets changed), and in a new session the router
+# marks about 320 spacing violations on M1 and M2 of the unmodified routed
+# database that its passes never clear (runs/eco_closure_2.rst). The passes
+# are therefore capped at ECO_DROUTE_ITER; the router's report of what is
+# left goes to eco_route_drc.rpt, and sign-off's routing and DRC checks judge
+# the result.
+#
+# An untouched net can lose its pin access to a new neighbour, and the router
+# then stops with DRT-1231. Such a net loses its wires too, and the router
+# starts again, at most three times.
+set restarts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(ECO_DROUTE_ITER) -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || [incr restarts] > 3} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route.tcl: [$net getName] loses its wires for $pin"
+  }
+}
+
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [net_pins $net] > 1} {
+    puts "eco_route.tcl: [$net getName] has no wires"
+    incr open
+  }
+}
+if {$open} {
+  error "eco_route.tcl: $open nets left without wires"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_ODB)
