@@ -286,7 +286,8 @@ have a typical timing model only, which both timing views use unchanged.
 Every figure that rests on it is an estimate, whether an internal path that
 starts or ends at an SRAM or a port arc whose worst path does. The notes list
 the port arcs of the compared sample for which this holds, and the worst
-slacks at SS into and out of the SRAMs from the flat timing.
+slacks at SS into and out of the SRAMs from the flat timing (``sram`` check
+below).
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -317,6 +318,9 @@ Check      What is read                                           Fails when
 ``shift``  SPEF and the mode's SDC                                annotated, or the SDC gives any message
 ``arcs``   the SS Liberty against flat timing of the routed       an arc differs beyond the tolerance below, or a
            block with its SPEF and the same constraints           flat arc is missing from the view
+``sram``   flat timing of the routed block at SS with its SPEF    an SRAM of the flow is not placed, or no
+           and the functional constraints as written, input       constrained path ends at or starts from the
+           drivers included                                       SRAMs
 =========  =====================================================  ==================================================
 
 The ``pg`` check reads no Liberty, because the SRAM Liberty has no
@@ -360,6 +364,21 @@ itself. Two trial runs show what to expect:
   view, because its table adds the driving gate's delay for the 5 fF as a
   lumped load, while OpenSTA with the SPEF gave the same arrival at 0 and
   5 fF. That lies inside the 5% share.
+
+The ``sram`` check gives the worst slacks at SS into and out of the SRAMs,
+with both ends of each path, and the worst setup paths into and out of them
+in full (``checks/sram.txt``). It reads the functional constraints as
+written, because the drive of the clock ports moves the crossings between
+``clk`` and ``axi_clk``. The SDC drives every input with ``BUFx2``. On the
+views of run closure_2's base database this gives ``clk`` a 128 ps slew into
+the 15 fF of its port net, and without the driver, as in the ``arcs``
+session, the capture edge at an SRAM came 73 ps earlier and the worst setup
+into the SRAMs fell from -40.7 ps to -104.2 ps (run record "SRAM setup
+figure of the hand-off views"). The notes give the slacks of both sessions,
+since the chip's own clock drivers decide where the block lies. The check
+was seen to fail on that database with an SRAM master that is not placed
+and with an SDC that creates no clock, and the notes fail when its report
+gives no slacks.
 
 What the chip must guarantee
 ----------------------------

@@ -92,7 +92,7 @@ $(VIEW).shift.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SHIFT_SDC) $(VIEWS_ARRIVAL
 
 # Read-back checks, as the chip reads each view. Each one leaves its log and
 # report in checks and a stamp once it passes.
-VIEWS_CHECKS = $(addprefix $(VIEWS_DIR)/checks/,gds.ok block.ok pg.ok func.ok shift.ok arcs.ok)
+VIEWS_CHECKS = $(addprefix $(VIEWS_DIR)/checks/,gds.ok block.ok pg.ok func.ok shift.ok arcs.ok sram.ok)
 VIEWS_CLOCKS ?= clk 889 s_axi_aclk 1778
 VIEWS_SRAMS ?= fakeregfile_64x64 fakeregfile_128x64
 VIEWS_ARCS_SAMPLE ?= 120
@@ -138,6 +138,12 @@ $(VIEWS_DIR)/checks/arcs.ok: $(VIEW)_slow.lib $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS
 	$(call views_check,ODB=$(abspath $(VIEWS_ODB)) SPEF=$(abspath $(VIEWS_SPEF)) LIBERTY=$(abspath $(VIEW)_slow.lib) \
 	  LIB_FILES='$(libraries_slow)' VIEWS_SDC=$(VIEWS_SDC) SAMPLE=$(VIEWS_ARCS_SAMPLE) \
 	  TOLERANCE=$(VIEWS_ARCS_TOLERANCE) OUT=arcs.txt $(call views_openroad,arcs))
+
+# The SRAM paths with the functional constraints as written, drivers included
+$(VIEWS_DIR)/checks/sram.ok: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_FUNC_SDC) $(VIEWS_ARRIVAL_TCL) \
+  $(PROJECT_ROOT)/flow/views_sram.tcl | $(VIEWS_DIR)/checks
+	$(call views_check,ODB=$(abspath $(VIEWS_ODB)) SPEF=$(abspath $(VIEWS_SPEF)) LIB_FILES='$(libraries_slow)' \
+	  SDC=$(VIEWS_FUNC_SDC) SRAMS='$(VIEWS_SRAMS)' OUT=sram.txt $(call views_openroad,sram))
 
 # Notes for the chip, from the GDS check and the comparison of the timing view
 $(VIEW).notes.txt: $(VIEWS_CHECKS) $(PROJECT_ROOT)/flow/views_notes.tcl

@@ -178,7 +178,7 @@ proc spread {names size} {
 }
 set ports [concat [spread $inputs $sample_size] [spread $outputs $sample_size]]
 
-# Worst slacks at the SRAMs, which rest on their typical model
+# Worst slacks at the SRAMs as this session times them, without input drivers
 set sram_slacks {}
 set sram_cells {}
 foreach cell [get_cells *] {
@@ -283,7 +283,7 @@ puts $report [format "worst difference to flat %.2f ps, to flat without derates 
 puts $report "allowance $tolerance ps plus 5% of the span, 10% on an SRAM path"
 puts $report "closest to its allowance: [dict get $worst line]"
 puts $report "resting on the SRAM model: [lsort -dictionary [dict keys $sram_arcs]]"
-puts $report "worst slack at SS with the SRAM model: [join $sram_slacks {, }]"
+puts $report "worst slack at SS with the SRAM model, without input drivers: [join $sram_slacks {, }]"
 close $report
 
 puts [format "views_arcs.tcl: %d arcs, worst difference %.2f ps (%.2f ps without derates)" \

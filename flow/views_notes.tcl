@@ -64,9 +64,17 @@ foreach line [lines $checks/arcs.txt] {
     puts "    $line"
   } elseif {[regexp {^resting on the SRAM model: (.*)$} $line -> ports]} {
     set estimates $ports
-  } elseif {[regexp {^worst slack at SS with the SRAM model: (.+)$} $line -> slacks]} {
+  } elseif {[regexp {^worst slack at SS with the SRAM model, without input drivers: (.+)$} $line -> slacks]} {
+    set undriven_slacks $slacks
+  }
+}
+foreach line [lines $checks/sram.txt] {
+  if {[regexp {^worst slack at SS through the SRAMs: (.+)$} $line -> slacks]} {
     set sram_slacks $slacks
   }
+}
+if {![info exists sram_slacks]} {
+  error "views_notes.tcl: $checks/sram.txt gives no SRAM slacks"
 }
 
 puts ""
@@ -79,7 +87,12 @@ if {[llength $estimates]} {
 } else {
   puts "  No port arc of the compared sample starts or ends at an SRAM."
 }
-if {[info exists sram_slacks]} {
-  puts "  Worst slacks at SS of the flat timing through the SRAMs, estimates:"
-  puts "  $sram_slacks."
+puts "  Worst slacks at SS of the flat timing through the SRAMs with the functional"
+puts "  constraints as written, estimates (checks/sram.txt):"
+puts "  $sram_slacks."
+if {[info exists undriven_slacks]} {
+  puts "  The same without the input drivers, as the timing views are written"
+  puts "  (checks/arcs.txt), where the clock ports switch with no slew. The setup"
+  puts "  figures depend on how the chip drives the clock ports:"
+  puts "  $undriven_slacks."
 }
