@@ -582,8 +582,8 @@ Estimate with PSM
 ~~~~~~~~~~~~~~~~~
 
 ``scripts/ir_estimate.tcl`` runs OpenROAD's PSM on a placed database, per net,
-with the M9 pins as sources and the resistances above (IR estimate on the
-closure placement, ``runs/ir_estimate.rst``). It can rebuild the grid from
+with the M9 pins as sources and the resistances above (run record IR
+estimate on the closure placement). It can rebuild the grid from
 another grid script first, which is how the old grid and the proposal were
 judged on the same placement. The figures below are from the closure run's
 database after the clock tree (``4_0_cts_tree.odb``, commit ac26ad6). Global

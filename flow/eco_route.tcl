@@ -23,34 +23,48 @@ puts "eco_route.tcl: $unrouted nets to route"
 # they occur. Each pass walks the whole die (about 26 minutes at 8 threads on
 # this block, however few nets changed), and in a new session the router
 # marks about 320 spacing violations on M1 and M2 of the unmodified routed
-# database that its passes never clear (runs/eco_closure_2.rst). The passes
+# database that its passes never clear (run record ECO on run closure_2). The passes
 # are therefore capped at ECO_DROUTE_ITER; the router's report of what is
 # left goes to eco_route_drc.rpt, and sign-off's routing and DRC checks judge
 # the result.
 #
 # An untouched net can lose its pin access to a new neighbour, and the router
-# then stops with DRT-1231. Such a net loses its wires too, and the router
-# starts again, at most three times.
-set restarts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(ECO_DROUTE_ITER) -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# then stops with DRT-1231. Such a net loses its wires, its name goes to
+# RESTART_NETS, and the stage exits so that make starts it again in a new
+# process, at most three times. A second detailed_route in the same session
+# doubled the markers on closure_2 and closure_3, so the router is never
+# started twice in one session.
+set restart_file $::env(RESTART_NETS)
+if {[file exists $restart_file]} {
+  set channel [open $restart_file]
+  set restart_nets [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $restart_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco_route.tcl: $name routed again after DRT-1231"
+    }
   }
+}
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(ECO_DROUTE_ITER) -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || [incr restarts] > 3} {
+  if {![llength $pins]} {
     error $message
   }
+  set channel [open $restart_file a]
   foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco_route.tcl: [$net getName] loses its wires for $pin"
+    set name [[[$block findITerm $pin] getNet] getName]
+    puts $channel $name
+    puts "eco_route.tcl: $name loses its wires for $pin"
   }
+  close $channel
+  exit 3
 }
 
 set open 0

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WOR
 
 RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/base
 
-.PHONY: synth floorplan global-place place place-repair cts regrid grt route finish gds eco eco-repair eco-route layout correlation
+.PHONY: synth floorplan global-place place place-repair cts regrid grt route finish gds eco eco-repair eco-route eco-finish layout correlation
 
 synth:
 	$(ORFS) synth
@@ -78,8 +78,7 @@ ECO_DROUTE_ITER ?= 3
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/$(ECO_VARIANT)
 ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-eco: eco-repair eco-route
-	$(ECO) do-6_report do-gds
+eco: eco-repair eco-route eco-finish
 
 # Timing repair, placement and global routes, saved as 6_0_eco.odb
 eco-repair:
@@ -94,11 +93,21 @@ eco-repair:
 	test -s $(ECO_RESULTS)/6_0_eco.odb
 
 # Detailed routing of the changed nets, fill and supplies, from 6_0_eco.odb
+# The step exits with 3 when the router stopped on DRT-1231 and it has named
+# the nets to route again, and then runs once more, at most four times.
 eco-route:
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	  ODB=$(ECO_RESULTS)/6_0_eco.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DROUTE_ITER=$(ECO_DROUTE_ITER)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/restart_nets.txt
+	for attempt in 1 2 3 4; do \
+	  $(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
+	    ODB=$(ECO_RESULTS)/6_0_eco.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) \
+	    RESTART_NETS=$(ECO_RESULTS)/restart_nets.txt && break; \
+	  grep -q 'loses its wires' $(FLOW_WORK)/logs/asap7/lobatse_tr/$(ECO_VARIANT)/6_0_eco_route_$$attempt.log || exit 1; \
+	done
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+
+# Final report, extraction and GDS of the ECO variant
+eco-finish:
+	$(ECO) do-6_report do-gds
 
 # Estimated against extracted parasitics on the routed database
 CORRELATION_ODB ?= $(RESULTS)/6_final.odb
