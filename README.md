@@ -136,6 +136,21 @@ minutes at two threads, and all six read-back checks passed (GDS, block,
 supply netlist, `func` and `shift` on the SPEF, and the Liberty arcs against
 flat timing). The views are built, not committed.
 
+The notes of release 1.0 gave setup into the SRAMs at SS as -104.2 ps,
+worse than sign-off's worst. That figure came from the session of the
+`arcs` check, which reads the constraints without input drivers, so `clk`
+and `s_axi_aclk` switched with no slew. A new read-back check, `sram`,
+times the block with the functional constraints as written and gives
+-40.7 ps, the same as sign-off (run record SRAM setup figure of the
+hand-off views, views rebuilt from closure_2's database with every check
+passing). It also shows a weakness of the constraints: the `BUFx2` that the
+SDC puts on `clk` drives 15 fF of port net, so `clk` arrives 47.6 ps late
+with a 128 ps slew while `s_axi_aclk` arrives after 4.4 ps. The chip keeps
+the two clocks within 20 ps at the pins, so a sharper `clk` edge than the
+model's could take back up to 63.5 ps on the crossings from `axi_clk`
+into `clk`, and sign-off's crossing figures may be optimistic by that much.
+The constraints are left as they are and the item is listed here.
+
 Other targets: `make bench`, `make coverage`, `make mutants`, `make vectors`
 (regenerates `tests/cases` from the model), `make stage-balance`, and the
 flow's stages one at a time (`make -f flow/flow.mk synth floorplan place
