@@ -99,8 +99,11 @@ since the SRAMs have a typical model only: setup into the SRAMs -104.2 ps,
 hold into them 90.4 ps, setup from them 18.6 ps and hold from them 201.3 ps.
 Sign-off's worst setup on the same database is -84.2 ps on a crossing, so
 the views' session finds an SRAM input path worse than sign-off reports.
-The reason was not found in this session, and the difference stands as an
-open weakness of the views.
+The reason was found afterwards (run record SRAM setup figure of the
+hand-off views): that session reads the constraints without input drivers.
+With the functional constraints as written the same database gives
+-40.7 ps into the SRAMs, as sign-off does, and the views now take that
+figure from a check of its own.
 
 Open items
 ----------
