@@ -20,13 +20,13 @@ puts "eco_route.tcl: $unrouted nets to route"
 
 # Nets with wires count as routed, so the router's first pass connects only
 # the nets without wires, and the passes after it repair violations where
-# they occur. Each pass walks the whole die (about 26 minutes at 8 threads on
-# this block, however few nets changed), and in a new session the router
+# they occur. Each pass walks the whole die (about 16 minutes at 14 threads
+# on this block, however few nets changed). In a new session the router also
 # marks about 320 spacing violations on M1 and M2 of the unmodified routed
-# database that its passes never clear (run record ECO on run closure_2). The passes
-# are therefore capped at ECO_DROUTE_ITER; the router's report of what is
-# left goes to eco_route_drc.rpt, and sign-off's routing and DRC checks judge
-# the result.
+# database. On closure_3 they stayed through the first three passes and went
+# in the fourth, so the passes are capped at ECO_DROUTE_ITER = 4. What is left
+# goes to eco_route_drc.rpt, and sign-off's routing and DRC checks judge the
+# result.
 #
 # An untouched net can lose its pin access to a new neighbour, and the router
 # then stops with DRT-1231. Such a net loses its wires, its name goes to
