@@ -177,11 +177,10 @@ the placement trial is the record of the first placement.
        OCV on about 200 ps of separate branch, an estimate). The ``func`` and
        ``shift`` constraints now carry it, with 47 ps of setup and 28 ps of
        hold uncertainty between ``clk`` and ``axi_clk`` in both directions.
-     - sign-off timing in ``func`` and ``shift`` in runs full_pass and
-       closure_2 (release 1.0), where the crossings still failed (setup
-       -84.2 ps at SS and hold -20.8 ps at FF in closure_2, from the
-       estimated clock tree), and the ECO stage in run eco_closure_2, which
-       repaired them before routing but whose routing did not converge
+     - sign-off timing in ``func`` and ``shift`` in runs full_pass,
+       closure_2 (release 1.0, crossings failed by -84.2 ps setup at SS and
+       -20.8 ps hold at FF) and eco_closure_3 (release 1.1), where every
+       crossing passes (setup +5.2 ps at SS, hold +5.7 ps at FF)
    * - R17
      - Second reading. Gating history accesses by a valid replays old
        errors, and gating the reads by ``dec_valid`` keeps the band-edge

@@ -14,31 +14,29 @@ Figures of the current layout
 
 Every figure below that comes from a layout is in this table, with the run
 that made it. The runs are listed in the runs index. The figures are those of
-run closure_2, the layout of the frozen RTL (commit d4eb6ae), judged by
-``signoff`` on its routed database, which is the database of release 1.0.
-The views of release 1.0 were written from the same database.
+run eco_closure_3, the layout of the frozen RTL (commit d4eb6ae) built with
+the flow of run closure_3 and finished by the ECO stage, judged by
+``signoff`` on its routed database, which is the database of release 1.1.
+The views of release 1.1 were written from the same database.
 
 ==========================================  ===================================  ==========================================
 Figure                                      Value                                Run
 ==========================================  ===================================  ==========================================
-Die (outline)                               177.822 x 118.530 um                 closure_2 (locked goal, 21,077.3 um2)
-Core                                        2.16 um inside the die, 19,816 um2   closure_2
-Standard cells after routing                86,715, 63.0% of the core            closure_2
-Setup at SS, ``func``                       -84.2 ps, 147 endpoints              closure_2 (+5.7 ps after the ECO's
-                                                                                 repair, not routed)
-Hold at FF, ``func``                        -20.8 ps, 23 endpoints               closure_2 (+7.8 ps after the ECO's
-                                                                                 repair, not routed)
-Hold at SS, ``shift``                       -66.5 ps at ``s_axi_aresetn``        closure_2
-Clock slew, port skew                       38.8 ps, 49.4 ps at SS               closure_2
-Scan flops on chains                        6,752, 16 chains                     closure_1 placement (scan_shift on the
-                                                                                 placed netlist)
-Chain lengths                               ``clk`` 423 or 424, ``axi_clk`` 404  closure_1 placement
-Power, workload run                         101.6 mW, of which 46.5 mW in the    closure_2
+Die (outline)                               177.822 x 118.530 um                 eco_closure_3 (locked goal, 21,077.3 um2)
+Core                                        2.16 um inside the die, 19,816 um2   eco_closure_3
+Standard cells after routing                86,672, 62.9% of the core            eco_closure_3
+Setup at SS, ``func``                       +5.2 ps                              eco_closure_3
+Hold, ``func`` and ``shift``                +5.7 ps at FF, +6.7 ps at TT         eco_closure_3
+Clock slew, port skew                       31.8 ps, 43.8 ps at SS               eco_closure_3
+Scan flops on chains                        6,752, 16 chains                     eco_closure_3 (scan_shift on the routed
+                                                                                 netlist)
+Chain lengths                               ``clk`` 423 or 424, ``axi_clk`` 404  eco_closure_3
+Power, workload run                         101.6 mW, of which 46.5 mW in the    eco_closure_3
                                             SRAMs as ``signoff`` counts them
 Current per rail at 0.7 V                   145 mA, about 7 mA per M9 strap      derived from the line above and 21 VDD
                                                                                  straps
-Static IR drop                              1.10% (7.7 mV)                       closure_2
-Time to write the views                     24 minutes at two threads            release 1.0, closure_2 database
+Static IR drop                              1.10% (7.7 mV)                       eco_closure_3
+Time to write the views                     18 minutes at four threads           release 1.1, eco_closure_3 database
 ==========================================  ===================================  ==========================================
 
 Outline and pins
@@ -180,7 +178,7 @@ stripes. The plan derives the grid (section Power grid).
 
 Static IR drop inside the block must stay within 2% per rail (14 mV at
 0.7 V) from the M9 pins down, with the activity of the workload run and 3 mW
-in each SRAM. That is the block's share, and run closure_2 measured 1.10%
+in each SRAM. That is the block's share, and runs closure_2 and eco_closure_3 measured 1.10%
 (7.7 mV). The chip's grid sees the current in the figures table at every
 copy, 2.3 A per rail for sixteen copies, and its own drop down to our M9
 pins adds to ours. Our analysis takes every M9 strap as an ideal supply, so
@@ -408,15 +406,16 @@ What the chip must guarantee
 Open items
 ----------
 
-* The views and every figure in the figures table come from the routed
-  database of run closure_2. Its ECO stage repaired the misses below before
-  routing, but its detailed routing did not converge, so release 1.0 has no
-  ECO database. That database misses setup
-  and hold on the crossings between ``clk`` and ``axi_clk``, hold in
-  ``shift`` from ``s_axi_aresetn``, the port skew at one register and the
-  slew at 21 scan enable pins. These are listed with their figures among the
-  sign-off open items. The Liberty view therefore carries failing internal
-  paths, although its port arcs are usable for planning.
+* The crossings between ``clk`` and ``axi_clk`` pass at every corner with
+  the SDC's ``BUFx2`` on the clock ports, which gives ``clk`` a 128 ps edge
+  into its 15 fF port net. With a sharper edge from the chip, ``clk``
+  arrives earlier and setup on the crossings from ``axi_clk`` loses up to
+  63.5 ps. The views' session without drivers puts setup into the SRAMs at
+  -27.1 ps on release 1.1's database. The chip should drive ``clk`` as the
+  SDC says, or the block's crossings must be timed again with its driver.
+* The ``rtl`` check of ``signoff`` fails on the cloned registers, a fault of
+  the tool listed among the sign-off open items. Equivalence with the
+  synthesized netlist passes.
 * The chain order is not handed off. The chip's test generation needs it, as
   a scan section in DEF or a list per chain.
 * The 20 ps clock skew at the pins is an estimate and must be confirmed by the

@@ -115,3 +115,61 @@ on closure_2 and did so again here (1540 against 1056 after pass 0), which
 is why the restart is a new process. A run of the whole stage from the
 start would stop once more on the first pin before it reaches the third
 attempt above, about 25 minutes more.
+
+Sign-off
+--------
+
+``signoff run signoff/lobatse_tr.toml --record`` on the ECO's database
+(``build`` of the closure_3 folder, sources of commit 8dff79b, ten jobs,
+24 minutes) passed every check of the layout and its timing. It failed on
+the rows of the pending list that nothing failed under any more (slack,
+clocks and electrical), which then left the list, and on ``rtl``, the
+fault of the tool that stays on it.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1188 s
+   PASS  drc          3 of 3 items passed, 1279 s
+   FAIL  electrical   13 of 14 items passed, 304 s
+           fail pending/*: nothing fails under the pending row lobatse_tr:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 307 s
+           fail pending/*: nothing fails under the pending row lobatse_tr:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 1463 s
+           fail pending/*: nothing fails under the pending row lobatse_tr:clocks: remove the row
+   OPEN  rtl          4 of 6 items passed, 1469 s
+           fail registers: 3529 of 6909 registers' next states differ from the RTL: ...
+
+=====================================  ========================  ========================
+Sign-off figure                        closure_3, before the ECO  eco_closure_3
+=====================================  ========================  ========================
+setup at SS, ``func``                  -79.6 ps, 136 endpoints   +5.2 ps
+hold at FF                             -9.7 ps, 18 endpoints     +5.7 ps
+hold at TT                             -2.2 ps, 1 endpoint       +6.7 ps
+hold at SS, ``shift``                  +7.8 ps                   +8.4 ps
+slew on scan enable pins               348 ps on 15 pins         within 320 ps
+clock slew, port skew                  33.0 ps, 44.1 ps          31.8 ps, 43.8 ps
+placed cells                           86,672                    86,672
+router violations, DRC markers         0, 0                      0, 0
+power, static IR drop                  101.5 mW, 1.10%           101.6 mW, 1.10%
+=====================================  ========================  ========================
+
+The own checks ran on the same database with the commands of ``make
+routed-checks`` (stage balance with sign-off's SS parasitics): scan shift on
+all 16 chains, cloning (24 loads at most, 628 clones equal to their
+originals), SLVT 11.06% (9,587 of 86,672, none in the clock trees),
+floorplan and pins, and stage balance (sample path within 1.3%, decision
+path within 8.1%). All passed.
+
+Open and unchecked
+------------------
+
+* The repair figures above the routing are the stage's own timing. Only
+  sign-off's figures count.
+* The DRT-1231 stops on scan enable pins were not explained. The restart
+  in a new process works around them, at about 20 to 40 minutes each.
+* The routing ran at 14 threads and the repair at four, while ``make
+  signoff`` runs the flow at eight. The router was not run again at eight
+  threads to see whether it gives the same result.
+* The ten SLVT capture registers lower the setup time of the paths into
+  them and raise the risk on hold at those registers. Hold passes at every
+  corner in sign-off, but the margin at FF is only 5.7 ps.

@@ -18,6 +18,8 @@ eco on full_pass       repaired   90a97ca      +5.0        0.0         +5.0 FF  
 closure_1              global rt  e59d887      -15.1       -0.77       +20.0 FF  0      not routed        12,440 with macros
 closure_2              routed     9905128      -84.2       -6.12       -20.8 FF  0      0 router, 0 DRC   11,086 + 1,311 macros
 eco on closure_2       repaired   1118ede      +5.7        0.0         +13.6 FF  n/a    routing at stop   +1 cell, 3 removed
+closure_3              routed     8e879ff      -79.6       -5.29       -9.7 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
+eco_closure_3          routed     5902cff      +5.2        0.0         +5.7 FF   n/a    0 router, 0 DRC   11,080 + 1,311 macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -63,4 +65,14 @@ Records
 * ``closure_3.rst``: the frozen RTL built from nothing with the current
   flow, routed clean and judged by ``signoff`` before the ECO (clocks and
   shift hold now pass; crossings, FF hold and scan enable slew still miss).
-  Its ECO was routing at the stop.
+  Its ECO is recorded in eco_closure_3.rst.
+* ``eco_closure_3.rst``: the ECO stage on closure_3 with setup repaired by
+  threshold-voltage swaps and sizing only and faster capture registers, its
+  routing (0 violations after four passes, two restarts on DRT-1231), and
+  ``signoff`` on it: every layout and timing check passes, ``rtl`` stays a
+  fault of the tool. ``eco_closure_3.png`` is its layout.
+* ``views_sram_setup.rst``: why the views' notes gave -104.2 ps into the
+  SRAMs on closure_2 (timed without the clock port drivers), the new
+  ``sram`` read-back check, and the clock driver weakness it shows.
+* ``release_1_1.rst``: release 1.1 on eco_closure_3's routed database, its
+  ``signoff`` verdicts, the own checks and the views.
