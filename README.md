@@ -19,9 +19,9 @@ of the tool. Release 1.1 rests on the routed database of run eco_closure_3:
 the frozen RTL of commit d4eb6ae built from nothing with the flow of commit
 8e879ff (run closure_3), then the ECO stage of commits 417e5d4 and 5902cff
 on its routed database. `signoff run signoff/lobatse_tr.toml` on it, from
-the sources of commit e727032, gives SIGNOFF_VERDICT_PLAIN, and
-`--release` gives SIGNOFF_VERDICT_RELEASE (run record ECO on run
-closure_3). Setup, hold, clocks, slew, routing, DRC, LVS, equivalence,
+the sources of commit e727032, gives SIGNOFF OPEN (28 checks pass,
+`rtl` is open), and `--release` gives SIGNOFF FAIL on `rtl` alone (run
+records ECO on run closure_3 and Release 1.1). Setup, hold, clocks, slew, routing, DRC, LVS, equivalence,
 gate simulation, power and static IR drop all pass. What stays open:
 
 * rtl: a fault of the tool. The check finds no partner for cloned registers.
