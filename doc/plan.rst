@@ -686,6 +686,13 @@ The ECO stage now reads the extracted crossing slack and moves the chain by
 whole buffers of 29.8 ps. On closure_2 it removed three, which brought setup
 from -84.2 to +5.7 ps and hold at FF from -20.8 to +13.6 ps with one buffer
 and two resized cells (estimated on the changed nets, before rerouting).
+On closure_3 it removed three as well, from -79.6 ps to -13.0 ps, and
+threshold-voltage swaps of the path cells and of ten capture registers took
+the rest to +5.6 ps. Sign-off of the routed result gives +5.2 ps at SS and
++5.7 ps hold at FF (run eco_closure_3). The ECO repairs setup without pin
+swaps and buffers, because a changed net's estimated wires cost more than
+those moves gained on this block, while a swap of threshold voltage keeps
+the cell's pins and so its extracted wires.
 
 The global-route estimate takes the clock nets' resistance and capacitance
 from the platform's layer RC on the layers they were routed on, so
