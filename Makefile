@@ -71,16 +71,17 @@ stage-balance:
 stage-balance-bad:
 	! $(PYTHON) scripts/check_stage_balance.py tests/cases/stage_balance/unbalanced.txt
 
-# The whole build, RTL to GDS, then sign-off and the checks of our own on the
-# final database. Each part runs even when the one before it fails, and make
-# reports the failures at the end.
+# The whole build, RTL to GDS, then sign-off, the checks of our own and the
+# hand-off views with their read-back checks on the final database. Each part
+# runs even when the one before it fails, and make reports the failures at
+# the end.
 FLOW_CORES ?= 8
 FINAL_ODB = build/flow/results/asap7/lobatse_tr/eco/6_final.odb
 SIGNOFF_SPEF ?= build/signoff/lobatse_tr/parasitics/SS.spef
 
 signoff:
 	$(MAKE) -f flow/flow.mk layout NUM_CORES=$(FLOW_CORES)
-	$(MAKE) -k signoff-run routed-checks
+	$(MAKE) -k signoff-run routed-checks views
 
 signoff-run:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --record

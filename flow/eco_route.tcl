@@ -7,6 +7,39 @@ proc net_pins {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
+# Both DRT-1231 stops of run eco_closure_3 were on scan-enable pins of scan
+# flops, in leaf nets of the scan-enable tree that the ECO had not touched,
+# and a net whose stored wires were destroyed before the router started never
+# stopped it again. With ECO_FRESH_SCAN_ENABLE = 1 every net that reaches a
+# scan flop's SE pin loses its wires here and is routed from its guides in
+# this session, in place of a restart of about 25 to 45 minutes for each net
+# that the router meets. The restart below stays for any other net.
+set fresh 0
+if {$::env(ECO_FRESH_SCAN_ENABLE)} {
+  set fresh_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} {
+      error "eco_route.tcl: scan flop [$inst getName] has no SE pin"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set fresh_nets [$net getName] $net
+    }
+  }
+  if {![dict size $fresh_nets]} {
+    error "eco_route.tcl: no scan-enable nets found"
+  }
+  dict for {name net} $fresh_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr fresh
+    }
+  }
+  puts "eco_route.tcl: $fresh of [dict size $fresh_nets] scan-enable nets routed again from their guides"
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [net_pins $net] > 1} {

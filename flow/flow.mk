@@ -75,6 +75,7 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_PORT_SKEW ?= 33
 ECO_DROUTE_ITER ?= 4
+ECO_FRESH_SCAN_ENABLE ?= 1
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/lobatse_tr/$(ECO_VARIANT)
 ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -99,7 +100,7 @@ eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/restart_nets.txt
 	for attempt in 1 2 3 4; do \
 	  $(ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
-	    ODB=$(ECO_RESULTS)/6_0_eco.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) \
+	    ODB=$(ECO_RESULTS)/6_0_eco.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_FRESH_SCAN_ENABLE=$(ECO_FRESH_SCAN_ENABLE) \
 	    RESTART_NETS=$(ECO_RESULTS)/restart_nets.txt && break; \
 	  grep -q 'loses its wires' $(FLOW_WORK)/logs/asap7/lobatse_tr/$(ECO_VARIANT)/6_0_eco_route_$$attempt.log || exit 1; \
 	done
