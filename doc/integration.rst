@@ -14,29 +14,28 @@ Figures of the current layout
 
 Every figure below that comes from a layout is in this table, with the run
 that made it. The runs are listed in the runs index. The figures are those of
-run eco_closure_3, the layout of the frozen RTL (commit d4eb6ae) built with
-the flow of run closure_3 and finished by the ECO stage, judged by
-``signoff`` on its routed database, which is the database of release 1.1.
-The views of release 1.1 were written from the same database.
+run clean_1, one ``make signoff`` from a clean checkout that built the
+frozen RTL (commit d4eb6ae) to the ECO's routed database, judged it by
+``signoff`` and wrote the views from it. That database is release 1.2's.
 
 ==========================================  ===================================  ==========================================
 Figure                                      Value                                Run
 ==========================================  ===================================  ==========================================
-Die (outline)                               177.822 x 118.530 um                 eco_closure_3 (locked goal, 21,077.3 um2)
-Core                                        2.16 um inside the die, 19,816 um2   eco_closure_3
-Standard cells after routing                86,672, 62.9% of the core            eco_closure_3
-Setup at SS, ``func``                       +5.2 ps                              eco_closure_3
-Hold, ``func`` and ``shift``                +5.7 ps at FF, +6.7 ps at TT         eco_closure_3
-Clock slew, port skew                       31.8 ps, 43.8 ps at SS               eco_closure_3
-Scan flops on chains                        6,752, 16 chains                     eco_closure_3 (scan_shift on the routed
+Die (outline)                               177.822 x 118.530 um                 clean_1 (locked goal, 21,077.3 um2)
+Core                                        2.16 um inside the die, 19,816 um2   clean_1
+Standard cells after routing                86,672, 62.9% of the core            clean_1
+Setup at SS, ``func``                       +4.7 ps                              clean_1
+Hold, ``func`` and ``shift``                +5.6 ps at FF, +6.6 ps at TT         clean_1
+Clock slew, port skew                       31.9 ps, 44.0 ps at SS               clean_1
+Scan flops on chains                        6,752, 16 chains                     clean_1 (scan_shift on the routed
                                                                                  netlist)
-Chain lengths                               ``clk`` 423 or 424, ``axi_clk`` 404  eco_closure_3
-Power, workload run                         101.6 mW, of which 46.5 mW in the    eco_closure_3
+Chain lengths                               ``clk`` 423 or 424, ``axi_clk`` 404  clean_1
+Power, workload run                         101.6 mW, of which 46.5 mW in the    clean_1
                                             SRAMs as ``signoff`` counts them
 Current per rail at 0.7 V                   145 mA, about 7 mA per M9 strap      derived from the line above and 21 VDD
                                                                                  straps
-Static IR drop                              1.10% (7.7 mV)                       eco_closure_3
-Time to write the views                     18 minutes at four threads           release 1.1, eco_closure_3 database
+Static IR drop                              1.10% (7.7 mV)                       clean_1
+Time to write the views                     21 minutes at two threads            release 1.2, clean_1
 ==========================================  ===================================  ==========================================
 
 Outline and pins
@@ -178,7 +177,7 @@ stripes. The plan derives the grid (section Power grid).
 
 Static IR drop inside the block must stay within 2% per rail (14 mV at
 0.7 V) from the M9 pins down, with the activity of the workload run and 3 mW
-in each SRAM. That is the block's share, and runs closure_2 and eco_closure_3 measured 1.10%
+in each SRAM. That is the block's share, and runs closure_2, eco_closure_3 and clean_1 measured 1.10%
 (7.7 mV). The chip's grid sees the current in the figures table at every
 copy, 2.3 A per rail for sixteen copies, and its own drop down to our M9
 pins adds to ours. Our analysis takes every M9 strap as an ideal supply, so
@@ -411,11 +410,16 @@ Open items
   into its 15 fF port net. With a sharper edge from the chip, ``clk``
   arrives earlier and setup on the crossings from ``axi_clk`` loses up to
   63.5 ps. The views' session without drivers puts setup into the SRAMs at
-  -27.1 ps on release 1.1's database. The chip should drive ``clk`` as the
+  -26.9 ps on release 1.2's database. The chip should drive ``clk`` as the
   SDC says, or the block's crossings must be timed again with its driver.
 * The ``rtl`` check of ``signoff`` fails on the cloned registers, a fault of
   the tool listed among the sign-off open items. Equivalence with the
   synthesized netlist passes.
+* Hold at FF is +5.6 ps inside the block on release 1.2. The sign-off
+  tool's guidance (``signoff help closing``, asap7) reports hold inside a
+  block 4 to 6 ps worse in flat chip timing than in the block alone, on
+  another design. That was not measured on this block, and flat timing at
+  the chip may leave as little as 0 to 1.6 ps here.
 * The chain order is not handed off. The chip's test generation needs it, as
   a scan section in DEF or a list per chain.
 * The 20 ps clock skew at the pins is an estimate and must be confirmed by the

@@ -692,7 +692,11 @@ the rest to +5.6 ps. Sign-off of the routed result gives +5.2 ps at SS and
 +5.7 ps hold at FF (run eco_closure_3). The ECO repairs setup without pin
 swaps and buffers, because a changed net's estimated wires cost more than
 those moves gained on this block, while a swap of threshold voltage keeps
-the cell's pins and so its extracted wires.
+the cell's pins and so its extracted wires. Its routing starts with the
+wires of every scan-enable net destroyed, because the router stopped twice
+with DRT-1231 on the stored wires of such nets and never on a net that it
+routed itself (run record ECO routing with the scan-enable nets routed
+again).
 
 The global-route estimate takes the clock nets' resistance and capacitance
 from the platform's layer RC on the layers they were routed on, so

@@ -20,6 +20,7 @@ closure_2              routed     9905128      -84.2       -6.12       -20.8 FF 
 eco on closure_2       repaired   1118ede      +5.7        0.0         +13.6 FF  n/a    routing at stop   +1 cell, 3 removed
 closure_3              routed     8e879ff      -79.6       -5.29       -9.7 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
 eco_closure_3          routed     5902cff      +5.2        0.0         +5.7 FF   n/a    0 router, 0 DRC   11,080 + 1,311 macros
+clean_1                routed     a1105fe      +4.7        0.0         +5.6 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -76,3 +77,14 @@ Records
   ``sram`` read-back check, and the clock driver weakness it shows.
 * ``release_1_1.rst``: release 1.1 on eco_closure_3's routed database, its
   ``signoff`` verdicts, the own checks and the views.
+* ``eco_route_scan_enable.rst``: the ECO's routing with every scan-enable
+  net routed again from its guides, tried on eco_closure_3's repaired
+  database: no DRT-1231 stop, 0 violations in one attempt.
+* ``clean_1.rst``: the first ``make signoff`` in one command from a clean
+  checkout (commit a1105fe, lost before it landed; its flow change is
+  commit fec8406): the base routed database bit for bit that of
+  closure_3, the ECO routed in one attempt, SIGNOFF OPEN with only ``rtl``
+  (the tool fault) open, the own checks and the views. ``clean_1.png`` is
+  its layout and ``clean_1_paths.txt`` its worst paths.
+* ``release_1_2.rst``: release 1.2 on clean_1's database and its
+  ``signoff --release`` verdict.

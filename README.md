@@ -10,75 +10,77 @@ error on the equalizer's returned output drive a proportional-integral loop
 and a 32-bit phase accumulator. It is hardened as one flat ASAP7 block with
 five SRAM macros, and the chip places sixteen copies.
 
-![Routed layout of run eco_closure_3, the database of release 1.1](runs/eco_closure_3.png)
+![Routed layout of run clean_1, the database of release 1.2](runs/clean_1.png)
 
 ## Status
 
 The block is **not signed off**, and the only check that fails is a fault
-of the tool. Release 1.1 rests on the routed database of run eco_closure_3:
-the frozen RTL of commit d4eb6ae built from nothing with the flow of commit
-8e879ff (run closure_3), then the ECO stage of commits 417e5d4 and 5902cff
-on its routed database. `signoff run signoff/lobatse_tr.toml` on it, from
-the sources of commit e727032, gives SIGNOFF OPEN (28 checks pass,
-`rtl` is open), and `--release` gives SIGNOFF FAIL on `rtl` alone (run
-records ECO on run closure_3 and Release 1.1). Setup, hold, clocks, slew, routing, DRC, LVS, equivalence,
-gate simulation, power and static IR drop all pass. What stays open:
+of the tool. Release 1.2 rests on run clean_1, the first `make signoff` in
+one command from a clean checkout (commit a1105fe, `make signoff
+FLOW_CORES=14 SIGNOFF_JOBS=14`, 5 hours 49 minutes). Commit a1105fe was
+lost with its machine before it landed; its flow change is commit fec8406,
+and run clean_2 repeats the run from a clean checkout of fec8406: the frozen RTL of commit
+d4eb6ae built from nothing to the ECO's routed database, `signoff run
+--record` on it, the own checks and the views. Its `signoff` gives SIGNOFF
+OPEN (27 checks pass, `rtl` is open, `record` wrote the figures), and
+`--release` on the same database gives SIGNOFF FAIL on `rtl` alone (run
+records One-command run clean_1 and Release 1.2). Setup, hold, clocks, slew,
+routing, DRC, LVS, equivalence, gate simulation, power and static IR drop
+all pass. The routed database before the ECO is bit for bit that of run
+closure_3. What stays open:
 
 * rtl: a fault of the tool. The check finds no partner for cloned registers.
   It passes on closure_2's placement with the clones folded back and fails
   with them (run record RTL comparison with cloned registers), and it fails
-  the same way on eco_closure_3. The cloning check's clone comparison stands
-  in for it, and equivalence with the synthesized netlist passes.
+  the same way on eco_closure_3 and clean_1, with signoff 1.6d too. The
+  cloning check's clone comparison stands in for it, and equivalence with
+  the synthesized netlist passes.
 * The size: 86,672 placed cells against about 50,000 first planned and
   66,723 synthesized in the corrected plan.
-* `make signoff` has not run end to end in one command from a clean
-  checkout. The stages of eco_closure_3 ran as separate commands in one
-  fresh folder over two sessions: the flow to the routed database (about
-  4.5 hours at seven to eight threads), then the ECO's repair (4 threads)
-  and routing (14 threads, three attempts because the router stopped twice
-  on DRT-1231, see below). One command would take about seven hours, close
-  to the length of a working session, so it was not attempted.
 * The crossing figures depend on the clock port drivers (see the views
   below), and sign-off's crossing slacks may be optimistic by up to 63.5 ps
   if the chip drives `clk` with a sharper edge than the SDC's `BUFx2`.
+* Why the router loses the access points of stored scan-enable wires
+  (DRT-1231) is not known. The ECO now routes those nets anew, and the
+  restart stays for any other net.
 
-Release 1.0 (run closure_2, SIGNOFF FAIL with slack, clocks, electrical and
-rtl open) is superseded. Its record stays in `runs/`.
+Release 1.1 (run eco_closure_3, the same flow run as separate commands) and
+release 1.0 (run closure_2) are superseded. Their records stay in `runs/`.
 
 The ECO stage times the routed database with its extracted parasitics. On
-closure_3 it took the AXI clock delay chain three buffers shorter (setup on
-the crossings into `clk` from -79.6 to -13.0 ps), buffered two nets for
-slew on the extracted wires, and repaired setup by threshold-voltage swaps and sizing
-only, with ten capture registers moved to SLVT, to +5.6 ps before routing.
-Pin swaps and buffers are left out of setup repair, because on this block
-their estimated wires made the slack worse than the move gained. The router
-then needed four passes: the markers it finds on the routed databases of
-closure_2 and closure_3 read into a new session stayed through three and
-went in the fourth. Twice it
-stopped with DRT-1231 on a scan enable pin, and the stage now starts it
-again in a new process with that net unrouted.
+closure_3's database it took the AXI clock delay chain three buffers shorter
+(setup on the crossings into `clk` from -79.6 to -13.0 ps), buffered two
+nets for slew on the extracted wires, and repaired setup by
+threshold-voltage swaps and sizing only, with ten capture registers moved to
+SLVT, to +5.6 ps before routing. Pin swaps and buffers are left out of setup
+repair, because on this block their estimated wires made the slack worse
+than the move gained. The router needs four passes: the markers it finds on
+a routed database read into a new session stay through three and go in the
+fourth. It stopped twice with DRT-1231 on scan-enable pins in run
+eco_closure_3, so the stage now routes every scan-enable net again from its
+guides, and in clean_1 it routed in one attempt with 0 violations.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | signoff bench, release 1.1 |
+| Throughput | 8 samples per cycle | 8 (`bench_out_samples_per_cycle`) | signoff bench, release 1.2 |
 | Sample latency | at most 11 cycles | 11, asserted by the testbench at every fill | bench runs slips, backpressure |
 | Decision latency | at most 14 cycles | 11 edges to the phase register, 15 edges to `out_data` against 17 | specification, bench run decision |
-| Setup at SS (889 ps, 5% OCV, extracted) | no violation | +5.2 ps; +158.8 ps at TT, +223.2 ps at FF | signoff, release 1.1 (eco_closure_3) |
-| Hold (extracted) | no violation | +5.7 ps at FF, +6.7 ps at TT, +8.4 ps at SS; the same in `shift` | signoff, release 1.1 (eco_closure_3) |
-| Clock slew and port skew | 60 ps, 44.5 ps | 31.8 ps; 43.8 ps | signoff, release 1.1 (eco_closure_3) |
-| Size | about 50,000 placed cells (66,723 synthesized in the corrected plan) | 86,672 placed after routing, 74,656 synthesized | signoff, release 1.1 (eco_closure_3) |
-| Outline | 21,077.3 um2 at most (177.822 x 118.530 um) | 21,077.2 um2; 62.9% utilization after routing | signoff, release 1.1 (eco_closure_3) |
-| SLVT share | at most 25% | 11.06% of cells after routing (9,587 of 86,672), none in the clock trees | check_slvt, eco_closure_3 |
-| Stage balance | within 15% of the slowest stage | sample path within 1.3%, decision path within 8.1% (routed, SS) | report_stages, eco_closure_3 |
-| Cloning | no register over 24 loads after routing | 24 at most; 628 clones equal to their originals | check_cloning, eco_closure_3 |
-| Scan | 15 + 1 chains | 16 chains, 6,752 flops, traced and shifted on the routed database | scan_shift, eco_closure_3 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, release 1.1 (eco_closure_3) |
-| Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% (7.7 mV) at 101.6 mW | signoff ir and power, release 1.1 (eco_closure_3) |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in the verification plan | signoff mutants, release 1.1 |
-| Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff coverage, release 1.1 |
+| Setup at SS (889 ps, 5% OCV, extracted) | no violation | +4.7 ps; +158.9 ps at TT, +223.3 ps at FF | signoff, release 1.2 (clean_1) |
+| Hold (extracted) | no violation | +5.6 ps at FF, +6.6 ps at TT, +5.3 ps at SS; the same in `shift` | signoff, release 1.2 (clean_1) |
+| Clock slew and port skew | 60 ps, 44.5 ps | 31.9 ps; 44.0 ps | signoff, release 1.2 (clean_1) |
+| Size | about 50,000 placed cells (66,723 synthesized in the corrected plan) | 86,672 placed after routing, 74,656 synthesized | signoff, release 1.2 (clean_1) |
+| Outline | 21,077.3 um2 at most (177.822 x 118.530 um) | 21,077.2 um2; 62.9% utilization after routing | signoff, release 1.2 (clean_1) |
+| SLVT share | at most 25% | 11.06% of cells after routing (9,587 of 86,672), none in the clock trees | check_slvt, clean_1 |
+| Stage balance | within 15% of the slowest stage | sample path within 1.5%, decision path within 8.4% (routed, SS) | report_stages, clean_1 |
+| Cloning | no register over 24 loads after routing | 24 at most; 628 clones equal to their originals | check_cloning, clean_1 |
+| Scan | 15 + 1 chains | 16 chains, 6,752 flops, traced and shifted on the routed database | scan_shift, clean_1 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, release 1.2 (clean_1) |
+| Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% (7.7 mV) at 101.6 mW | signoff ir and power, release 1.2 (clean_1) |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in the verification plan | signoff mutants, release 1.2 |
+| Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff coverage, release 1.2 |
 
-The own checks ran on eco_closure_3's routed database with the commands of
-`make routed-checks`, the stage balance with sign-off's SS parasitics. The
+The own checks ran on clean_1's routed database inside its `make signoff`
+(`make routed-checks`, the stage balance with sign-off's SS parasitics). The
 block is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
@@ -116,18 +118,20 @@ cloning and SLVT targets. `.ci/run` calls it.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the ECO
 (`make -f flow/flow.mk layout`, whose last stage is the ECO variant), runs
-the whole `signoff` with `--record` on the ECO's database, and then the
+the whole `signoff` with `--record` on the ECO's database, then the
 project's own checks on it (`make routed-checks`: scan shift, cloning, SLVT
-share, floorplan and pins, stage balance). It runs outside CI. From the
-stage times of closure_3 and eco_closure_3 it takes about seven hours at
-eight threads, and it has not been run in one piece.
+share, floorplan and pins, stage balance) and `make views` with its
+read-back checks. `FLOW_CORES` sets the flow's threads (8 by default) and
+`SIGNOFF_JOBS` sign-off's jobs. It runs outside CI. Run clean_1 took
+5 hours 49 minutes at 14 threads from a clean checkout of commit a1105fe, whose
+flow change landed as commit fec8406 (run record One-command run clean_1); at eight threads the stage times of
+closure_3 give about seven hours.
 
 `make views` writes the hand-off views to `build/views` (GDS, LEF abstract,
 Liberty for SS and FF, netlists with and without supply pins, SPEF, and the
 SDC of `func` and `shift`) and reads each one back (`views-check`). It reads
-the ECO variant's database by default. Release 1.1's views were built from
-eco_closure_3's routed database with
-`make views VIEWS_DIR=<folder> VIEWS_THREADS=4` in 18 minutes, and all seven
+the ECO variant's database by default. Release 1.2's views were built by
+run clean_1's `make signoff` in 21 minutes at two threads, and all seven
 read-back checks passed (GDS, block, supply netlist, `func` and `shift` on
 the SPEF, the Liberty arcs against flat timing, and the flat timing through
 the SRAMs). The views are built, not committed.
@@ -139,15 +143,15 @@ and `s_axi_aclk` switched with no slew. A new read-back check, `sram`,
 times the block with the functional constraints as written and gives
 -40.7 ps, the same as sign-off (run record SRAM setup figure of the
 hand-off views, views rebuilt from closure_2's database with every check
-passing). On eco_closure_3 the same check gives +40.7 ps into the SRAMs
-and +7.8 ps out of them. It also shows a weakness of the constraints: the
+passing). On clean_1 the same check gives +40.9 ps into the SRAMs
+and +7.1 ps out of them. It also shows a weakness of the constraints: the
 `BUFx2` that the SDC puts on `clk` drives 15 fF of port net, so `clk` arrives 47.6 ps late
 with a 128 ps slew while `s_axi_aclk` arrives after 4.4 ps. The chip keeps
 the two clocks within 20 ps at the pins, so a sharper `clk` edge than the
 model's could take back up to 63.5 ps on the crossings from `axi_clk`
 into `clk`, and sign-off's crossing figures may be optimistic by that much.
-On eco_closure_3 the views' session without drivers puts setup into the
-SRAMs at -27.1 ps. The constraints are left as they are and the item is
+On clean_1 the views' session without drivers puts setup into the
+SRAMs at -26.9 ps (-27.1 ps on eco_closure_3). The constraints are left as they are and the item is
 listed here and in the integration notes.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make vectors`
