@@ -382,6 +382,41 @@ placement repair to 81,476 routed, with the clock tree, about 5,000 hold
 buffers and the repair at global route. The outline below stays sized from
 the synthesized netlist, not from this plan.
 
+Growth from synthesis to routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_growth.tcl`` sorts the cells of a layout database by origin,
+against the synthesized netlist. On the routed database before the ECO in
+run clean_2 (the same file as in runs clean_1 and closure_3):
+
+==============================================  ============
+Origin                                          Cells
+==============================================  ============
+Synthesized netlist                             74,661
+Synthesized cells removed (buffers)             -5,277
+Scan-in buffers and scan-out drivers            32
+Register clones                                 628
+Clock tree (with SRAM and port clock buffers)   1,884
+Hold buffers                                    8,248
+Port buffers                                    1,012
+Setup and slew repair                           5,049
+Tie cells                                       410
+Other (delay buffers)                           30
+Placed, without taps                            86,677
+Taps and end caps                               2,733
+==============================================  ============
+
+Hold buffers are the largest addition. Of the 8,248, 3,724 sit on scan-in
+connections, where one flop's output drives the next flop's ``SI`` with no
+logic in between, so that any skew between their clock leaves is a hold
+miss at FF. Another 1,750 lie before the SRAM inputs, which need about
+50 ps of hold at every corner, 2,234 before register ``D`` pins and 535
+before other logic. The corrected plan counts none of this growth.
+Stitching each chain in clock-tree order after the tree is built should
+remove most of the scan-in hold buffers. It has not been tried, because the
+flow stitches the chains after global placement and the layout of the
+frozen RTL was already closed.
+
 Outline
 -------
 

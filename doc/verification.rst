@@ -230,7 +230,7 @@ read compare of the no-issue case      and a read pending, where the count after
                                        entries above the count still differ, but the interpolator
                                        loads its taps only at an issue, when entries 0 to 7 lie below
                                        the count. We expect no port to change, but no proof was run.
-``lobatse_history.sv``, band-edge      Survives, not proved. It writes the band-edge macro during a
+``lobatse_history.sv``, band-edge      Survives, proved. It writes the band-edge macro during a
 history ``write_enable`` stuck at 1    main reset, at the pointer held at the first reset edge and
                                        then at address 0. A read counts only after D + 2 writes
                                        since the reset, so every word that counts was written after
@@ -240,17 +240,19 @@ history ``write_enable`` stuck at 1    main reset, at the pointer held at the fi
                                        from any state with a reset in the first cycle and the delay
                                        within 2 to 110. It asserts that ``history_fresh`` is equal
                                        and that, while it is set, one bit of the band-edge word is
-                                       equal. The proof passed for bit 16, the valid bit, and for
-                                       bit 0, each in 30 minutes. Bits 1 to 15 were not run, so the
-                                       mutant is not proved. With the enable stuck at 0 instead,
-                                       which the bench catches, the proof fails at step 6.
+                                       equal. The proof passed for each of the 17 bits, 30 to 37
+                                       minutes a bit (run record Proof of the band-edge history
+                                       mutant), so the mutant is proved unobservable by the loop
+                                       filter. With the enable stuck at 0 instead, which the bench
+                                       catches, the proof fails at step 6.
 =====================================  ==============================================================
 
 Before the lock threshold edge, no run placed an error next to the threshold,
 so the compare was tested only far from it. The lock bit is still seen only
 through ``STATUS`` reads, every 20 cycles in that phase. The two survivors lie
-in logic that no port check can reach, and for them we have the reasoning
-above rather than a test.
+in logic that no port check can reach. The history survivor is proved
+unobservable. The window survivor has only the reasoning above, neither a
+test that catches it nor a proof, and it stays an open item.
 
 Coverage
 --------

@@ -88,3 +88,5 @@ Records
   its layout and ``clean_1_paths.txt`` its worst paths.
 * ``release_1_2.rst``: release 1.2 on clean_1's database and its
   ``signoff --release`` verdict.
+* ``history_proof.rst``: the k-induction proof of the band-edge history
+  mutant for bits 1 to 15, which with bits 0 and 16 covers the whole word.

@@ -37,6 +37,12 @@ closure_3. What stays open:
   the synthesized netlist passes.
 * The size: 86,672 placed cells against about 50,000 first planned and
   66,723 synthesized in the corrected plan.
+  Most of the growth is 8,248 hold buffers, 3,724 of them on scan-in
+  connections (the plan, Growth from synthesis to routing).
+* One surviving mutant, in the window's read compare, has neither a test
+  that catches it nor a proof (verification plan, Mutants). The other
+  survivor, the band-edge history's write enable, is proved unobservable
+  (run record Proof of the band-edge history mutant).
 * The crossing figures depend on the clock port drivers (see the views
   below), and sign-off's crossing slacks may be optimistic by up to 63.5 ps
   if the chip drives `clk` with a sharper edge than the SDC's `BUFx2`.
@@ -76,7 +82,7 @@ guides, and in clean_1 it routed in one attempt with 0 violations.
 | Scan | 15 + 1 chains | 16 chains, 6,752 flops, traced and shifted on the routed database | scan_shift, clean_1 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in judged rules, LVS pass | signoff, release 1.2 (clean_1) |
 | Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% (7.7 mV) at 101.6 mW | signoff ir and power, release 1.2 (clean_1) |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; two survivors in the verification plan | signoff mutants, release 1.2 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; the history survivor is proved unobservable, the window survivor is open (verification plan, Mutants) | signoff mutants, release 1.2 |
 | Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff coverage, release 1.2 |
 
 The own checks ran on clean_1's routed database inside its `make signoff`
