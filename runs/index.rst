@@ -21,6 +21,7 @@ eco on closure_2       repaired   1118ede      +5.7        0.0         +13.6 FF 
 closure_3              routed     8e879ff      -79.6       -5.29       -9.7 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
 eco_closure_3          routed     5902cff      +5.2        0.0         +5.7 FF   n/a    0 router, 0 DRC   11,080 + 1,311 macros
 clean_1                routed     a1105fe      +4.7        0.0         +5.6 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
+clean_2                routed     fec8406      +4.7        0.0         +5.6 FF   0      0 router, 0 DRC   11,080 + 1,311 macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -88,5 +89,9 @@ Records
   its layout and ``clean_1_paths.txt`` its worst paths.
 * ``release_1_2.rst``: release 1.2 on clean_1's database and its
   ``signoff --release`` verdict.
+* ``clean_2.rst``: ``make signoff`` from a clean checkout of commit
+  fec8406 on a new machine: the base and ECO routed databases bit for bit
+  those of clean_1, SIGNOFF OPEN with only ``rtl`` open and the same
+  figures, the own checks and views passing beside it.
 * ``history_proof.rst``: the k-induction proof of the band-edge history
   mutant for bits 1 to 15, which with bits 0 and 16 covers the whole word.

@@ -10,6 +10,11 @@ The block is not signed off, because the ``rtl`` check fails on the cloned
 registers, a fault of the tool that stays on the pending list. Every other
 check passes.
 
+Run clean_2 rebuilt the same base and ECO routed databases bit for bit
+from a clean checkout of commit fec8406 on a new machine, and its sign-off
+gave the same verdict and figures (run record One-command run clean_2), so
+the release database is the one that fec8406 builds.
+
 Release 1.2 supersedes release 1.1, whose database came from the same flow
 run as separate commands over two sessions. The base routed database is
 bit for bit the same; the ECO's routing now routes the scan-enable nets

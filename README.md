@@ -16,18 +16,27 @@ five SRAM macros, and the chip places sixteen copies.
 
 The block is **not signed off**, and the only check that fails is a fault
 of the tool. Release 1.2 rests on run clean_1, the first `make signoff` in
-one command from a clean checkout (commit a1105fe, `make signoff
-FLOW_CORES=14 SIGNOFF_JOBS=14`, 5 hours 49 minutes). Commit a1105fe was
-lost with its machine before it landed; its flow change is commit fec8406,
-and run clean_2 repeats the run from a clean checkout of fec8406: the frozen RTL of commit
-d4eb6ae built from nothing to the ECO's routed database, `signoff run
---record` on it, the own checks and the views. Its `signoff` gives SIGNOFF
-OPEN (27 checks pass, `rtl` is open, `record` wrote the figures), and
-`--release` on the same database gives SIGNOFF FAIL on `rtl` alone (run
-records One-command run clean_1 and Release 1.2). Setup, hold, clocks, slew,
+one command from a clean checkout (`make signoff FLOW_CORES=14
+SIGNOFF_JOBS=14`, 5 hours 49 minutes): the frozen RTL of commit d4eb6ae
+built from nothing to the ECO's routed database, `signoff run --record` on
+it, the own checks and the views. Its `signoff` gives SIGNOFF OPEN (27
+checks pass, `rtl` is open, `record` wrote the figures), and `--release`
+on the same database gives SIGNOFF FAIL on `rtl` alone (run records
+One-command run clean_1 and Release 1.2). Setup, hold, clocks, slew,
 routing, DRC, LVS, equivalence, gate simulation, power and static IR drop
 all pass. The routed database before the ECO is bit for bit that of run
-closure_3. What stays open:
+closure_3.
+
+Run clean_1 ran on commit a1105fe, which was lost with its machine before
+it landed. Its flow change is commit fec8406. Run clean_2, one `make
+signoff` from a clean checkout of fec8406 on a new machine, rebuilt the
+routed database before the ECO and the ECO's routed database bit for bit
+(run record One-command run clean_2). Its sign-off gave SIGNOFF OPEN with
+the same 27 checks passing and the same figures, and the own checks and
+views, started by hand beside it on the same database, passed. The figures below are
+clean_1's, and they belong to the database that commit fec8406 builds.
+
+What stays open:
 
 * rtl: a fault of the tool. The check finds no partner for cloned registers.
   It passes on closure_2's placement with the clones folded back and fails
