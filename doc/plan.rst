@@ -693,18 +693,18 @@ Differences are the estimate minus the extraction, in ps, over the endpoints
 that appear in both lists (setup at SS and hold at FF are the worst of the two
 corners).
 
-==============  ========  ========  ========  ========  ========
-Class           Count     Mean      p05       p95       Max
-==============  ========  ========  ========  ========  ========
-Setup, data     12,586    -8.9      -27.1     +1.2      +34.9
-Setup, crossing 360       +55.7     +1.2      +78.7     +86.4
-Setup, port     1,401     -12.6     -26.8     +1.5      +24.2
-Hold, data      13,111    +0.1      -8.2      +4.4      +17.1
-Hold, crossing  104       -16.6     -43.3     +42.1     +45.0
-Hold, port      1,128     +0.4      -6.1      +6.9      +33.5
-Latency, clk    6,351     +106.8    +101.7    +114.5    +116.4
-Latency, axi    406       +14.9     +12.2     +16.9     +17.6
-==============  ========  ========  ========  ========  ========
+================  ========  ========  ========  ========  ========
+Class             Count     Mean      p05       p95       Max
+================  ========  ========  ========  ========  ========
+Setup, data       12,586    -8.9      -27.1     +1.2      +34.9
+Setup, crossing   360       +55.7     +1.2      +78.7     +86.4
+Setup, port       1,401     -12.6     -26.8     +1.5      +24.2
+Hold, data        13,111    +0.1      -8.2      +4.4      +17.1
+Hold, crossing    104       -16.6     -43.3     +42.1     +45.0
+Hold, port        1,128     +0.4      -6.1      +6.9      +33.5
+Latency, clk      6,351     +106.8    +101.7    +114.5    +116.4
+Latency, axi      406       +14.9     +12.2     +16.9     +17.6
+================  ========  ========  ========  ========  ========
 
 Data and port paths are estimated slightly pessimistic for setup (by 9 and 13
 ps on average) and correctly for hold, so they need no margin beyond the

@@ -54,25 +54,25 @@ markers), LVS as ``signoff`` runs it on ASAP7, parasitics, corners, power
 (101.6 mW), the SDC checks, and IR drop, crossings and clock slew, which
 run full_pass missed.
 
-=========================  =====================  ===============================
-Figure                     Run full_pass          Run closure_2, before the ECO
-=========================  =====================  ===============================
-Setup, ``func`` SS         -77.3 ps, 145 ends     -84.2 ps, 147 ends, TNS -6.12 ns
-Hold, ``func`` FF          -24.4 ps               -20.8 ps, 23 ends
-Hold, ``shift`` SS         -76.2 ps (``rst_n``)   -66.5 ps (``s_axi_aresetn``)
-Clock slew                 98.7 ps at TT          38.8 ps
-Port skew, SS              81.1 ps                49.4 ps (limit 44.45), one
-                                                  of 929 port registers
-Static IR drop             3.45% VDD              1.10% (7.7 mV)
-Crossings                  stage 1 fed ``in_ready``  pass
-Scan input buffers         4 missing              pass
-Slew                       pass                   21 scan enable pins of clones
-                                                  over 320 ps at SS (333 worst)
-RTL comparison             398 without partner    3,508 next states differ
-Power                      99.7 mW                101.6 mW
-Placed cells               81,476                 86,715 (cell area 11,086 um2,
-                                                  63.0%)
-=========================  =====================  ===============================
+=========================  =========================  ===============================
+Figure                     Run full_pass              Run closure_2, before the ECO
+=========================  =========================  ===============================
+Setup, ``func`` SS         -77.3 ps, 145 ends         -84.2 ps, 147 ends, TNS -6.12 ns
+Hold, ``func`` FF          -24.4 ps                   -20.8 ps, 23 ends
+Hold, ``shift`` SS         -76.2 ps (``rst_n``)       -66.5 ps (``s_axi_aresetn``)
+Clock slew                 98.7 ps at TT              38.8 ps
+Port skew, SS              81.1 ps                    49.4 ps (limit 44.45), one
+                                                      of 929 port registers
+Static IR drop             3.45% VDD                  1.10% (7.7 mV)
+Crossings                  stage 1 fed ``in_ready``   pass
+Scan input buffers         4 missing                  pass
+Slew                       pass                       21 scan enable pins of clones
+                                                      over 320 ps at SS (333 worst)
+RTL comparison             398 without partner        3,508 next states differ
+Power                      99.7 mW                    101.6 mW
+Placed cells               81,476                     86,715 (cell area 11,086 um2,
+                                                      63.0%)
+=========================  =========================  ===============================
 
 The setup miss is the crossing from ``axi_clk`` into ``clk`` again
 (``g_weight[8]`` into ``band_edge_stage6_low_sum[15]``), and the hold misses

@@ -139,19 +139,19 @@ fault of the tool that stays on it.
    OPEN  rtl          4 of 6 items passed, 1469 s
            fail registers: 3529 of 6909 registers' next states differ from the RTL: ...
 
-=====================================  ========================  ========================
-Sign-off figure                        closure_3, before the ECO  eco_closure_3
-=====================================  ========================  ========================
-setup at SS, ``func``                  -79.6 ps, 136 endpoints   +5.2 ps
-hold at FF                             -9.7 ps, 18 endpoints     +5.7 ps
-hold at TT                             -2.2 ps, 1 endpoint       +6.7 ps
-hold at SS, ``shift``                  +7.8 ps                   +8.4 ps
-slew on scan enable pins               348 ps on 15 pins         within 320 ps
-clock slew, port skew                  33.0 ps, 44.1 ps          31.8 ps, 43.8 ps
-placed cells                           86,672                    86,672
-router violations, DRC markers         0, 0                      0, 0
-power, static IR drop                  101.5 mW, 1.10%           101.6 mW, 1.10%
-=====================================  ========================  ========================
+=====================================  ============================  ========================
+Sign-off figure                        closure_3, before the ECO     eco_closure_3
+=====================================  ============================  ========================
+setup at SS, ``func``                  -79.6 ps, 136 endpoints       +5.2 ps
+hold at FF                             -9.7 ps, 18 endpoints         +5.7 ps
+hold at TT                             -2.2 ps, 1 endpoint           +6.7 ps
+hold at SS, ``shift``                  +7.8 ps                       +8.4 ps
+slew on scan enable pins               348 ps on 15 pins             within 320 ps
+clock slew, port skew                  33.0 ps, 44.1 ps              31.8 ps, 43.8 ps
+placed cells                           86,672                        86,672
+router violations, DRC markers         0, 0                          0, 0
+power, static IR drop                  101.5 mW, 1.10%               101.6 mW, 1.10%
+=====================================  ============================  ========================
 
 The own checks ran on the same database with the commands of ``make
 routed-checks`` (stage balance with sign-off's SS parasitics): scan shift on
