@@ -114,5 +114,14 @@ check-cloning-bad:
 check-slvt:
 	openroad -exit -no_init -threads 4 scripts/check_slvt.tcl
 
+# Timing of scan_en in the shift mode, one corner a session (a measurement)
+scan-en-timing:
+	for corner in SS FF; do \
+	  CORNER=$$corner ODB=$(FINAL_ODB) SPEF=build/signoff/lobatse_tr/parasitics/$$corner.spef \
+	    SDC=constraints/lobatse_tr.shift.sdc REPORT=build/scan_en_$$corner.txt \
+	    openroad -exit -no_init -threads 4 scripts/scan_en_timing.tcl > build/scan_en_$$corner.log || exit 1; \
+	done
+	cat build/scan_en_SS.txt build/scan_en_FF.txt
+
 check-slvt-bad:
 	sh tests/cases/slvt/run.sh

@@ -247,8 +247,10 @@ est::set_parasitics_src detailed_routing
 # Slew and capacitance on the extracted wires. Run closure_2's extracted scan
 # enable tree reached 333 ps at SS on 21 clone pins against the limit of
 # 320 ps, which the estimate of the flow had not shown. The margin is a share
-# of the limit.
-repair_design -slew_margin 3 -cap_margin 3 -verbose
+# of the limit. The scan-enable nets are routed again from their guides after
+# this repair, and with a margin of 3% six clone SE pins reached 323 ps in
+# sign-off, so the slew margin is 10%.
+repair_design -slew_margin 10 -cap_margin 3 -verbose
 report_corner_slack "eco.tcl after repair_design"
 # Setup is repaired by threshold-voltage swaps and gate sizing only. On
 # closure_3's routed database the full move set made the worst slack worse,

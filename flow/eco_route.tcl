@@ -112,6 +112,10 @@ if {$open} {
 }
 
 # Fill and supplies
+# The clock tree's cells have been dont_touch since the tree stage, and
+# global_connect passes over such cells without a message, so their supply
+# pins would stay on no net. Every repair is done by now.
+unset_dont_touch [get_cells *]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

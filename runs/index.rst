@@ -28,6 +28,7 @@ reset_mend_layouts     repaired   8cf42bf      -21.3       -0.043      n/r      
   AOI21 instance       cts        825396b      -80.3       -25.39      +19.4 FF  n/a    not routed        n/r
   scan_en minimum      global rt  a843d2f      -87.5       -12.95      +19.9 FF  0      not routed        n/r
   tree kept            global rt  31ca687      -2.3        -0.014      +16.0 FF  0      not routed        n/r
+clean_3                routed     5c1da6b      +2.9        0.0         +1.2      0      0 router          10,926 with macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -105,3 +106,8 @@ Records
   each stopped at the stage that showed its miss (n/r in the table: not
   recorded), the path from the main reset look-ahead to ``awready`` in each,
   the clock-tree spread of commit 825396b, and hold from ``scan_en``.
+* ``clean_3.rst``: ``make signoff`` from a clean checkout of commit 5c1da6b,
+  the first routed layout of the mended AXI port. Sign-off fails on the
+  supply pins of the dont_touch tree cells, on a misnamed crossing entry
+  and on six scan-enable slews, and the views' ``pg`` and ``arcs`` checks
+  fail. The flow and configuration fixes are not yet run.

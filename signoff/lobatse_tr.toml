@@ -50,7 +50,7 @@ reason = "registers are 32-bit words on 4-byte boundaries and address bits 1:0 a
 [[crossing]]
 scheme = "other"
 from = ["s_axi_aresetn"]
-to = ["u_registers.bvalid*", "u_registers.rvalid*", "u_registers.axi_reset_sampled*"]
+to = ["u_registers.s_axi_bvalid*", "u_registers.s_axi_rvalid*", "u_registers.axi_reset_sampled*"]
 modes = ["func"]
 reason = "the AXI reset pin clears bvalid and rvalid and holds the channels idle for one cycle at the first AXI edge that samples it low; a metastable sample there meets a master in reset, and at the release the synchronized reset holds all three flops' inputs for two more AXI edges, so they never sample the rising pin"
 

@@ -27,9 +27,15 @@ it was brought to a single library gate. On that netlist the repair after
 the clock tree swapped three tree buffers above the phase gate to SLVT,
 which left the decision path at -80.3 ps. The flow now keeps repair off the
 tree (commit 31ca687). The same tree then repairs to -7.5 ps, and global
-route ends at -2.3 ps with 0 overflow, `awready` at +16.0 ps. So every
-layout figure below, and the sign-off results described here, belong to
-the RTL before the mend.
+route ends at -2.3 ps with 0 overflow, `awready` at +16.0 ps. Run clean_3, one `make signoff` from a clean
+checkout of commit 5c1da6b, then routed the mended RTL with 0 violations
+(sign-off setup +2.9 ps, hold +1.2 ps), but its sign-off fails on the
+supply pins of the dont_touch clock-tree cells (`grid`, `ir`), a misnamed
+crossing entry (`crossings`, corrected since) and six scan-enable slews of
+323.1 ps against 320 ps (`electrical`), and two read-back checks of its
+views fail (run record One-command run clean_3). The flow fixes for these
+have not been run. So every layout figure below, and the sign-off results
+described here, belong to the RTL before the mend.
 
 Before the mend, the only check that failed was a fault
 of the tool. Release 1.2 rests on run clean_1, the first `make signoff` in
