@@ -86,11 +86,13 @@ set_output_delay {*}$axi_arrival -max 710 $axi_outputs
 # Resets
 # rst_n and s_axi_aresetn are asynchronous and reach the first stage of their
 # synchronizers while test_mode is low. s_axi_aresetn also reaches bvalid,
-# rvalid and the flop that holds the AXI channels idle for one cycle. Each of
-# those samples only the assertion, because the synchronized reset still
-# holds it at the release. The bound keeps these wires short, so the flops
-# get most of a cycle to settle, and a hold check against an unrelated edge
-# means nothing.
+# rvalid and the flop that holds the AXI channels idle for one cycle. bvalid
+# and rvalid see only the assertion. At the release they are already low and
+# no transfer can be taken, so their inputs stay low. The idle flop samples
+# the release too, but it acts only through the idle term, which the
+# synchronized reset holds at the next AXI edge. The bound keeps these wires
+# short, so the flops get most of a cycle to settle, and a hold check against
+# an unrelated edge means nothing.
 set_max_delay -ignore_clock_latency 445 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 710 -from [get_ports s_axi_aresetn]

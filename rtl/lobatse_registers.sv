@@ -87,9 +87,11 @@ module lobatse_registers (
   // AXI reset at the pin
   // The synchronized reset arrives two AXI edges after the pin. The responses
   // are dropped at the first edge that samples the pin low, and no transfer is
-  // taken at the edge after it, so the pin also reaches these three flops. Its
-  // release cannot upset them, because the synchronized reset still holds the
-  // channels idle for two more edges.
+  // taken at the edge after it, so the pin also reaches these three flops.
+  // bvalid and rvalid see only the assertion. At the release they are already
+  // low and no transfer can be taken, so their inputs stay low. The idle flop
+  // samples the release too, but it acts only through the idle term, which the
+  // synchronized reset holds at the next AXI edge.
   logic axi_reset_sampled;
   logic axi_idle;
 

@@ -52,7 +52,7 @@ scheme = "other"
 from = ["s_axi_aresetn"]
 to = ["u_registers.s_axi_bvalid*", "u_registers.s_axi_rvalid*", "u_registers.axi_reset_sampled*"]
 modes = ["func"]
-reason = "the AXI reset pin clears bvalid and rvalid and holds the channels idle for one cycle at the first AXI edge that samples it low; a metastable sample there meets a master in reset, and at the release the synchronized reset holds all three flops' inputs for two more AXI edges, so they never sample the rising pin"
+reason = "the AXI reset pin clears bvalid and rvalid and holds the channels idle for one cycle at the first AXI edge that samples it low; a metastable sample there meets a master in reset. bvalid and rvalid see only the assertion. At the release they are already low and no transfer can be taken, so their inputs stay low. The idle flop samples the release too, but it acts only through the idle term, which the synchronized reset holds at the next AXI edge"
 
 [[crossing]]
 scheme = "reset"
