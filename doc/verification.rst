@@ -236,17 +236,29 @@ stuck at 1 in the level-1 term of      bit 0 through a bit 1 that kills it. It t
 bit 2                                  ``|e|`` = threshold + 1 as below a threshold of the form
                                        4k + 1. At the lock threshold edge it keeps the lock bit
                                        high, and 260 fields of ``registers`` differ from the vectors.
-``lobatse_window.sv``, bit 4 of        Survives, not proved. It can act only at the edge at which
-``updated_count`` stuck at 0 in the    the window restarts after an underflow with 13 to 15 samples
-read compare of the no-issue case      and a read pending, where the count after the edge is 17 to
-                                       19. The mutant then issues the next read one edge early. The
-                                       original issues it at the next edge, the first issue, and
-                                       one edge later the count, the pending read, the FIFO level
-                                       and the read pointer agree again, and
-                                       ``in_ready`` sees the same total at every edge. Tap-buffer
-                                       entries above the count still differ, but the interpolator
-                                       loads its taps only at an issue, when entries 0 to 7 lie below
-                                       the count. We expect no port to change, but no proof was run.
+``lobatse_window.sv``, bit 4 of        Survives, proved. It can act only at the edge at which the
+``updated_count`` stuck at 0 in the    window restarts after an underflow with 13 to 15 samples and
+read compare of the no-issue case      a read pending, where the count after the edge is 17 to 19.
+                                       The mutant then issues the next read one edge early and
+                                       holds that word one stage ahead of the original for a few
+                                       edges, while the original still has it in its FIFO or
+                                       pending. The count plus four samples for every word that is
+                                       pending, in the FIFO or in stage 0, is the same in both
+                                       copies, so ``in_ready`` sees the same total at every edge.
+                                       Tap-buffer entries above the count differ, but the
+                                       interpolator loads its taps only at an issue, when entries 0
+                                       to 7 lie below the count.
+                                       ``tests/formal/window.sh`` compares the window with a mutated
+                                       copy by k-induction over 20 steps (10 cycles, the clock
+                                       changing at every step), from any state with a reset in the
+                                       first cycle and ``scan_en`` low. It asserts that
+                                       ``in_ready``, ``issue``, ``running`` and ``underflow_event``
+                                       are equal, and the taps at every issue. Assertions on the
+                                       state of both copies describe the word held ahead, and with
+                                       them the induction passes at one step. The proof passed in
+                                       11 minutes. With the bit stuck at 1 instead, which keeps the
+                                       window from starting, the proof fails in the base case at
+                                       step 11, and ``issue`` and ``running`` differ from step 17.
 ``lobatse_history.sv``, band-edge      Survives, proved. It writes the band-edge macro during a
 history ``write_enable`` stuck at 1    main reset, at the pointer held at the first reset edge and
                                        then at address 0. A read counts only after D + 2 writes
@@ -267,9 +279,10 @@ history ``write_enable`` stuck at 1    main reset, at the pointer held at the fi
 Before the lock threshold edge, no run placed an error next to the threshold,
 so the compare was tested only far from it. The lock bit is still seen only
 through ``STATUS`` reads, every 20 cycles in that phase. The two survivors lie
-in logic that no port check can reach. The history survivor is proved
-unobservable. The window survivor has only the reasoning above, neither a
-test that catches it nor a proof, and it stays an open item.
+in logic that no port check can reach, and both are proved unobservable.
+The window proof covers the window alone, with the SRAM model and the kit's
+clock gate as a latch that is open while the clock is low. It runs outside
+CI on two processes (SBY 0.68, smtbmc with Yices 2.7.0).
 
 Coverage
 --------
