@@ -105,7 +105,7 @@ proc input_checks {port} {
         set clock [get_name [$end target_clk]]
         set sense [expr {[$edge transition] eq "^" ? "rising" : "falling"}]
         set path [$end path]
-        set data [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
+        set data [expr {[$path arrival] - [[$path start_path] arrival]}]
         set latency [$end target_clk_delay]
         if {$side eq "max"} {
           set value [ps [expr {$data - $latency + [$end margin]}]]
@@ -123,6 +123,22 @@ proc input_checks {port} {
   return $found
 }
 
+# Time of the launch edge of a register path. Timing puts the launch edge of a
+# clock that is faster than the capture clock in a later period (clk launches
+# at 889 ps for an s_axi_aclk capture at 1778 ps). The data arrival carries that
+# offset and the path's own arrival does not, and the offset must be whole
+# periods of the launch clock.
+proc launch_time {end path clock edge} {
+  set clock_object [sta::find_clock $clock]
+  set offset [expr {[$end data_arrival_time] - [$path arrival]}]
+  set periods [expr {$offset / [$clock_object period]}]
+  if {abs($periods - round($periods)) > 1e-3} {
+    error "views_arcs.tcl: launch offset [ps $offset] ps of the path to [get_full_name [$end pin]]\
+      is not a whole number of $clock periods"
+  }
+  return [expr {[$clock_object time $edge] + $offset}]
+}
+
 # Clock to output as the latest arrival at the port after the launch edge. Paths
 # from input ports are combinational arcs of the view and are left out.
 proc output_delays {port} {
@@ -136,7 +152,7 @@ proc output_delays {port} {
       set launch [path_clock $path]
       if {![llength $launch]} continue
       lassign $launch clock edge
-      set value [ps [expr {[$end data_arrival_time] - [[sta::find_clock $clock] time $edge]}]]
+      set value [ps [expr {[$end data_arrival_time] - [launch_time $end $path $clock $edge]}]]
       set key [expr {$edge eq "rise" ? "rising_edge" : "falling_edge"}],[join [clock_ports $clock]]
       if {![dict exists $found $key $rf] || $value > [lindex [dict get $found $key $rf] 0]} {
         dict set found $key $rf [list $value $value [on_macro [[$path start_path] pin]]]

@@ -30,6 +30,10 @@ foreach lib $libs {
 }
 read_db $::env(ODB)
 read_spef $::env(SPEF)
+
+# The port budgets start from the mean latency of the port registers, which
+# the constraints take only from propagated clocks
+set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
