@@ -179,9 +179,10 @@ the placement trial is the record of the first placement.
        hold uncertainty between ``clk`` and ``axi_clk`` in both directions.
      - sign-off timing in ``func`` and ``shift`` in runs full_pass,
        closure_2 (release 1.0, crossings failed by -84.2 ps setup at SS and
-       -20.8 ps hold at FF), eco_closure_3 (release 1.1) and clean_1
-       (release 1.2), where every crossing passes (setup +5.2 and +4.7 ps
-       at SS, hold +5.7 and +5.6 ps at FF)
+       -20.8 ps hold at FF), eco_closure_3 (release 1.1), clean_1
+       (release 1.2) and clean_4 (release 1.3), where every crossing passes
+       (worst setup of all paths +5.2, +4.7 and +5.7 ps at SS, worst hold
+       +5.7, +5.6 and +5.0 ps at FF)
    * - R17
      - Second reading. Gating history accesses by a valid replays old
        errors, and gating the reads by ``dec_valid`` keeps the band-edge

@@ -14,31 +14,29 @@ Figures of the current layout
 
 Every figure below that comes from a layout is in this table, with the run
 that made it. The runs are listed in the runs index. The figures are those of
-run clean_1, one ``make signoff`` from a clean checkout that built the
-frozen RTL (commit d4eb6ae) to the ECO's routed database, judged it by
-``signoff`` and wrote the views from it. That database is release 1.2's. It
-predates the mend of the AXI port in reset (see Resets and their order), and
-no layout of the mended RTL has been routed yet, so these figures and the
-views belong to the RTL before the mend.
+run clean_4, one ``make signoff`` from a clean checkout that built the RTL
+with the mend of the AXI port in reset (see Resets and their order) to the
+ECO's routed database, judged it by ``signoff`` and wrote the views from it.
+That database is release 1.3's.
 
 ==========================================  ===================================  ==========================================
 Figure                                      Value                                Run
 ==========================================  ===================================  ==========================================
-Die (outline)                               177.822 x 118.530 um                 clean_1 (locked goal, 21,077.3 um2)
-Core                                        2.16 um inside the die, 19,816 um2   clean_1
-Standard cells after routing                86,672, 62.9% of the core            clean_1
-Setup at SS, ``func``                       +4.7 ps                              clean_1
-Hold, ``func`` and ``shift``                +5.6 ps at FF, +6.6 ps at TT         clean_1
-Clock slew, port skew                       31.9 ps, 44.0 ps at SS               clean_1
-Scan flops on chains                        6,752, 16 chains                     clean_1 (scan_shift on the routed
+Die (outline)                               177.822 x 118.530 um                 clean_4 (locked goal, 21,077.3 um2)
+Core                                        2.16 um inside the die, 19,816 um2   clean_4
+Standard cells after routing                84,993, 62.2% of the core            clean_4
+Setup at SS, ``func``                       +5.7 ps                              clean_4
+Hold, ``func`` and ``shift``                +5.0 and +0.8 ps at FF               clean_4
+Clock slew, port skew                       38.0 ps, 40.8 ps at SS               clean_4
+Scan flops on chains                        6,742, 16 chains                     clean_4 (scan_shift on the routed
                                                                                  netlist)
-Chain lengths                               ``clk`` 423 or 424, ``axi_clk`` 404  clean_1
-Power, workload run                         101.6 mW, of which 46.5 mW in the    clean_1
+Chain lengths                               ``clk`` 422 or 423, ``axi_clk`` 405  clean_4
+Power, workload run                         100.7 mW, of which 46.5 mW in the    clean_4
                                             SRAMs as ``signoff`` counts them
-Current per rail at 0.7 V                   145 mA, about 7 mA per M9 strap      derived from the line above and 21 VDD
+Current per rail at 0.7 V                   144 mA, about 7 mA per M9 strap      derived from the line above and 21 VDD
                                                                                  straps
-Static IR drop                              1.10% (7.7 mV)                       clean_1
-Time to write the views                     21 minutes at two threads            release 1.2, clean_1
+Static IR drop                              1.10% (7.7 mV)                       clean_4
+Time to write the views                     about 11 minutes at two threads      release 1.3, clean_4
 ==========================================  ===================================  ==========================================
 
 Outline and pins
@@ -174,7 +172,9 @@ pins, and ``scan_en`` high while it shifts. The ``shift`` constraints time
 ``scan_en`` as an input of the test clock, because the tester switches it
 between the last shift cycle and the capture cycle. Shift runs at 100 MHz (10 ns) on
 both clock ports, and the ``shift`` constraints give every scan port 4 ns on
-each side. A load of the longest chain takes 423 shift cycles, 4.23 us. The
+each side. On release 1.3 ``scan_en`` meets that budget with 3.2 ns of setup
+to spare at SS and 17.5 ps of hold at FF. A load of the longest chain takes
+423 shift cycles, 4.23 us. The
 chain order comes from the layout and is not among the views yet (see Open
 items).
 
@@ -189,7 +189,7 @@ stripes. The plan derives the grid (section Power grid).
 
 Static IR drop inside the block must stay within 2% per rail (14 mV at
 0.7 V) from the M9 pins down, with the activity of the workload run and 3 mW
-in each SRAM. That is the block's share, and runs closure_2, eco_closure_3 and clean_1 measured 1.10%
+in each SRAM. That is the block's share, and runs closure_2, eco_closure_3, clean_1 and clean_4 measured 1.10%
 (7.7 mV). The chip's grid sees the current in the figures table at every
 copy, 2.3 A per rail for sixteen copies, and its own drop down to our M9
 pins adds to ours. Our analysis takes every M9 strap as an ideal supply, so
@@ -401,8 +401,8 @@ What the chip must guarantee
   functional operation.
 * All copies have the same orientation, with a channel between them, and the
   pass-through path between two copies is checked from the Liberty view.
-* All eleven M9 straps of each rail are connected and held at one voltage,
-  with 164 mA per rail for each copy (figures table).
+* Every M9 strap of each rail is connected and held at one voltage, with
+  144 mA per rail for each copy (figures table).
 * The upstream holds its word while ``in_ready`` is low, and delivers a word
   in every cycle while ``in_ready`` is high once the window runs. A missed
   word costs the window four samples of reserve. The reserve is at least one
@@ -420,26 +420,23 @@ What the chip must guarantee
 Open items
 ----------
 
-* The mended RTL has no routed database yet, so the figures and views above
-  are of the RTL before the mend. ``scan_en`` was timed against its 4 ns
-  budget only on a clock-tree database of the mended RTL with placement
-  parasitics: setup has at least 3.2 ns to spare, and hold was -9.8 ps
-  before the flow's repair covered ``scan_en``.
 * The crossings between ``clk`` and ``axi_clk`` pass at every corner with
   the SDC's ``BUFx2`` on the clock ports, which gives ``clk`` a 128 ps edge
   into its 15 fF port net. With a sharper edge from the chip, ``clk``
   arrives earlier and setup on the crossings from ``axi_clk`` loses up to
   63.5 ps. The views' session without drivers puts setup into the SRAMs at
-  -26.9 ps on release 1.2's database. The chip should drive ``clk`` as the
+  -26.9 ps on release 1.2's database and +57.0 ps on release 1.3's. The chip should drive ``clk`` as the
   SDC says, or the block's crossings must be timed again with its driver.
 * The ``rtl`` check of ``signoff`` fails on the cloned registers, a fault of
   the tool listed among the sign-off open items. Equivalence with the
   synthesized netlist passes.
-* Hold at FF is +5.6 ps inside the block on release 1.2. The sign-off
-  tool's guidance (``signoff help closing``, asap7) reports hold inside a
-  block 4 to 6 ps worse in flat chip timing than in the block alone, on
-  another design. That was not measured on this block, and flat timing at
-  the chip may leave as little as 0 to 1.6 ps here.
+* Hold at FF is +5.0 ps in ``func`` and +0.8 ps in ``shift`` (``rst_n``
+  into the first stage of its synchronizer) inside the block on release 1.3.
+  The sign-off tool's guidance (``signoff help closing``, asap7) reports hold
+  inside a block 4 to 6 ps worse in flat chip timing than in the block alone,
+  on another design. That was not measured on this block, and flat timing at
+  the chip may find these paths short. The chip should time hold on
+  ``rst_n`` with its own driver and clock skew.
 * The chain order is not handed off. The chip's test generation needs it, as
   a scan section in DEF or a list per chain.
 * The 20 ps clock skew at the pins is an estimate and must be confirmed by the

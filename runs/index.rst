@@ -29,6 +29,7 @@ reset_mend_layouts     repaired   8cf42bf      -21.3       -0.043      n/r      
   scan_en minimum      global rt  a843d2f      -87.5       -12.95      +19.9 FF  0      not routed        n/r
   tree kept            global rt  31ca687      -2.3        -0.014      +16.0 FF  0      not routed        n/r
 clean_3                routed     5c1da6b      +2.9        0.0         +1.2      0      0 router          10,926 with macros
+clean_4                routed     f1396cf      +5.7        0.0         +0.8      0      0 router, 0 DRC   10,928 with macros
 =====================  =========  ===========  ==========  ==========  ========  =====  ================  ===================
 
 The placement trial ran on the sources as they stood before the commit named
@@ -110,4 +111,11 @@ Records
   the first routed layout of the mended AXI port. Sign-off fails on the
   supply pins of the dont_touch tree cells, on a misnamed crossing entry
   and on six scan-enable slews, and the views' ``pg`` and ``arcs`` checks
-  fail. The flow and configuration fixes are not yet run.
+  fail. The flow and configuration fixes are run in clean_4.
+* ``clean_4.rst``: ``make signoff`` from a clean checkout of commit f1396cf
+  with those fixes: SIGNOFF OPEN with only ``rtl`` (the tool fault) open,
+  the own checks passing, the views built and the ``arcs`` check corrected
+  for outputs launched by ``clk`` and timed against ``axi_clk``.
+  ``clean_4.png`` is its layout and ``clean_4_paths.txt`` its worst paths.
+* ``release_1_3.rst``: release 1.3 on clean_4's database and its
+  ``signoff --release`` verdict.
